@@ -38,7 +38,7 @@ eight bits below the leading one form the fraction::
     l = 256 * e + (((Y << (15 - e)) >> 7) & 255)
 
 The conversion is piecewise linear between powers of two. It is exact at every
-power of two and its largest error is 0.086 stop.
+power of two and its largest error is 0.09 stop.
 
 Remap curves
 ~~~~~~~~~~~~
@@ -291,10 +291,12 @@ The line length comes from W, and s_axis_tlast is checked against it.
   first. A frame start ends the discard and is handled as below.
 - Frame start in mid-frame (s_axis_tuser[0] on a beat while a frame is in
   progress): the block holds that beat with s_axis_tready low. If a line is
-  partly received, it is completed with zero samples. The frame is then cut
+  partly received, it is completed with zero samples. If that completes the
+  frame's last line, the frame ends normally. Otherwise the frame is cut
   after its R complete lines: output lines 0 to R-4 are delivered (none if
   R < 4), the rest of the frame is dropped, the pipeline drains, and the held
-  beat starts the new frame.
+  beat starts the new frame. A beat with both bits of s_axis_tuser set is a
+  packet beat.
 
 Reset
 ~~~~~

@@ -1,0 +1,166 @@
+Design review
+=============
+
+The architecture was reviewed before design work started, by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets,
+the clock and power plans, and the block's own hazards. Each row below is a
+fault that a case showed, with the fix that the design carries and the test or
+run that covers it. Rows 1 to 11 come from the first review of the plan, rows
+12 to 14 from a second reading of the plan and the requirements, in which
+nothing was run. The column "Status" says what has been run on the current
+design; the README gives the commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 1
+     - Expanding the coarse levels from rows above shifted the residual up by
+       about 18 rows. With f(d) = d/2 on a vertical ramp of 1/16 stop per
+       row, the gain was -0.56 stop where the exact filter gives zero.
+     - high
+     - The collapse works on the pyramids of D_k = r_k - l, so the residual
+       cancels. Every Laplacian is exact and centred at its own level; only
+       the coarse corrections are added at the lags δ_1 and δ_2.
+     - Model self-check and bench run ``ramps``: f(d) = d/2 on vertical and
+       horizontal ramps gives zero gain away from the frame edges.
+     - see README
+   * - 2
+     - At the top of a frame the lagged coarse rows did not exist yet and were
+       read from the previous frame or from unwritten words; an identity
+       frame after a curved frame gave a non-zero gain.
+     - high
+     - A lagged coarse row that the current frame has not produced is zero,
+       in the RTL and in the model.
+     - Bench runs ``frames`` (identity frames after a curved one) and
+       ``reset``; an RTL assertion that no coarse row is read before the
+       frame produced it; gate-level runs from random and all-ones memories.
+     - see README
+   * - 3
+     - One shared read path carries one 128-bit word per cycle, but levels 1
+       and 2 need about 1.7 words per cycle at K = 10, so the level filter
+       fell behind every row.
+     - high
+     - The slices are split into groups, each with its own read mux and
+       datapath, under one scheduler. The specification gives the word count
+       and slot schedule of every macro at W = 512 and K = 10.
+     - RTL assertion that no macro gets two requests in a cycle; the
+       workload at K = 10 against the model (tb/k10.sh).
+     - see README
+   * - 4
+     - Three flush lines covered the look-ahead but not the pipeline latency,
+       so the last gains of a frame waited for the next frame and the last
+       frame of a stream never completed.
+     - high
+     - After the flush lines the block drains its pipeline with s_axis_tready
+       low before it accepts the next frame.
+     - Bench run ``frames``: the last frame completes with no further input.
+     - see README
+   * - 5
+     - The configuration swapped at the next frame's first beat while the
+       previous frame was still in the slices, so west and east slices used
+       different level values and the weights of a pixel summed to 0.5.
+     - medium
+     - The swap happens only after the drain.
+     - Bench run ``frames``: back-to-back frames with different level values
+       and identity tables give zero gain on every line.
+     - see README
+   * - 6
+     - Reset restored only the active set, which the next frame start
+       overwrote from an uninitialised shadow set; a reset in mid-packet let
+       the packet's tail load into the wrong fields.
+     - medium
+     - Reset returns both sets to identity with W = 512 and H = 16384; the
+       first beat of a packet states its length, and only a shadow set
+       completed on that length becomes active.
+     - Bench run ``reset``: reset in mid-packet, then a frame with no packet
+       runs as identity; a packet with a wrong length is not applied; a
+       transfer in the first cycle after reset.
+     - see README
+   * - 7
+     - One macro row of S0 to S3 plus the slices was 484.6 um long at K = 10
+       against a 480.5 um core, and at K = 8 a 10 um channel would have held
+       a whole slice.
+     - high
+     - Only the 2K slice macros stand in the north row; channels hold only
+       the SRAM interface registers and their hold buffers; the 256x64 macros
+       stand on the south edge by their users. The outline is derived for
+       K = 6, 8 and 10.
+     - Floorplan and placement at K = 8 and K = 10, held to the floorplan
+       targets by flow/check_floorplan.py.
+     - see README
+   * - 8
+     - A 12-bit Laplacian saturated on a single bright pixel on black, and the
+       identity table gave about -6.2 stops there.
+     - medium
+     - Laplacians are 14 bits signed; every width and saturation point is in
+       the specification.
+     - Bench run ``spot``: an isolated full-scale pixel on black with the
+       identity table and with a strong curve.
+     - see README
+   * - 9
+     - The late kit release withdraws cells that have no one-cell
+       replacement, so each would cost two or more of the ECO's changes, and
+       the stock adder map let several hundred per slice into the netlist.
+     - medium
+     - Synthesis, sizing, the clock tree and hold repair bar every withdrawn
+       cell; CI fails on a non-zero count.
+     - flow/check_floorplan.py counts withdrawn cells in the synthesized and
+       placed netlists in CI; seen to fail on a netlist that has one.
+     - see README
+   * - 10
+     - The macros need 50 ps of hold on every input at every corner, and a
+       scan flop beside the macro gives 49 to 54 ps at FF, so every SRAM input
+       missed hold.
+     - medium
+     - SRAM clock pins arrive 15 to 25 ps ahead of their interface registers,
+       inside the 80 ps skew target; the remaining hold buffers are counted in
+       the cell estimate and the channel area.
+     - Hold at FF in the routed sign-off run; the project's skew report with
+       macro clock pins.
+     - not built yet (clock tree)
+   * - 11
+     - A stage of 900 ps of logic missed by about 100 ps once the scan flop's
+       clock-to-output and setup, the uncertainty and the 5% derate were
+       counted.
+     - medium
+     - The RTL's stage budget is 800 ps; the multiplies and the table read are
+       pipelined to it.
+     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty,
+       within 5% of the period.
+     - see README
+   * - 12
+     - The one-site filler FILLERxp5 is withdrawn by the late kit release,
+       and a one-site gap has no other filler, so the ECO would have to move
+       thousands of cells to remove it.
+     - high
+     - The frozen flow bars FILLERxp5 too and pads cells so that every gap is
+       an even number of sites; CI counts FILLERxp5 in the filled layout.
+     - Filler count in the routed layout.
+     - not built yet (filling)
+   * - 13
+     - A frame shorter than H never finished, because only line H started
+       the flush; after a reset H is 16384, so a camera frame without a
+       packet hung in the block.
+     - high
+     - A frame start in mid-frame cuts the old frame after its complete
+       lines, delivers output lines 0 to R-4, drains, and only then
+       activates the shadow set and accepts the new frame.
+     - Bench runs ``irregular`` and ``reset`` against the model, which
+       applies the same rule.
+     - see README
+   * - 14
+     - Two SRAM reads in consecutive cycles followed by a stall overwrote the
+       first word in the capture register, because the macro does not hold
+       its output.
+     - medium
+     - Each macro read path has a second holding register and a select, so a
+       word not yet taken survives a stall.
+     - Bench run ``stalls`` with heavy random bubbles and backpressure.
+     - see README
