@@ -144,7 +144,7 @@ frame is zero::
 
     Z(c, y, x) = E(c)(y, x) if y >= 0, else 0
 
-with δ_1 = 4 and δ_2 = 3. The gain is signed Q3.8 in log2 units, the same
+with δ_1 = 4 and δ_2 = 4. The gain is signed Q3.8 in log2 units, the same
 scale as l, so 256 is one stop of gain and the range is -8 to +7.996 stops.
 
 Level 0 must keep pace with the input, so it is computed exactly and centred.
@@ -317,3 +317,466 @@ Within a frame the block accepts one image beat per cycle and needs no gap
 between lines, so a 512-pixel line takes 256 cycles and the line period in the
 sustained workload is 256 cycles. Packet beats, input bubbles and output
 backpressure stall the whole pipeline. Throughput does not depend on K.
+
+Architecture
+------------
+
+The block is one pipeline that moves forward by one slot for every image beat
+it takes in. Everything that depends on the stream, including every SRAM
+access, is tied to slots rather than to clock cycles, so input bubbles, packet
+beats and output backpressure only stretch time and never change a result.
+
+Units and pipeline
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module and instance
+     - Contents
+   * - Clock mux
+     - ltm_clock_mux, u_clock_mux
+     - selects scan_clk while test_mode is set
+   * - Input
+     - ltm_input, u_input (two ltm_log2)
+     - AXI4-Stream input and skid buffer, packet beats to the decoder, zero
+       fill and discard of irregular lines, log conversion of both samples
+   * - Configuration
+     - ltm_config, u_config
+     - shadow and active sets, packet length and range checks, swap at frame
+       start
+   * - Sequencer
+     - ltm_sequencer, u_sequencer
+     - reset fan-out, frame and line counters, flush lines and drain, the
+       advance signal, slot tags
+   * - Input pyramid
+     - ltm_input_pyramid, u_input_pyramid (S0, S1, S2)
+     - delayed l, reduce of l to G^1 and of G^1 to G^2, the rows of ĝ^1 and
+       ĝ^2, weights at level 0
+   * - Remap slice k
+     - ltm_slice, g_slice[k].u_slice (A, B)
+     - four remap evaluators, D_k, reduces 0 to 1, 1 to 2 and 2 to 3, level-0
+       expand and Laplacian, weighted product and one stage of the level-0
+       sum, the Laplacian streams of levels 1 and 2
+   * - Level filter
+     - ltm_level_filter, u_level_filter (S3)
+     - weights at levels 1 and 2, interpolation over the K Laplacian streams,
+       the g^2 and g^1 rows, the coarse feed to the collapse
+   * - Collapse
+     - ltm_collapse, u_collapse
+     - rounding of the level-0 sum, expand of g^1, saturation, output buffer
+       and AXI4-Stream output
+
+At level 0 the input beat goes from u_input through the input pyramid into
+slice 0 and then from slice to slice, one register stage per slice, together
+with the delayed l of the output row, its level-0 weights and the partial sum
+of the weighted Laplacians. Each slice remaps the incoming pair into D_k,
+reduces it into its own G(D_k)^1 row, remaps the delayed pair again to get
+D_k of the output row (the block keeps no r_k lines), subtracts the expand of
+G(D_k)^1 and adds its weighted Laplacian to the sum. The collapse rounds the
+sum, adds the expand of g^1 and saturates.
+
+Every reduce runs while its input row arrives, in the slice that owns the
+stream: the level-0 reduce produces a G(D_k)^1 row during each even line, the
+slice reduces that row into G(D_k)^2 as it comes, and G(D_k)^2 into G(D_k)^3
+in the same way. A shared reduce would have to hold five input rows of every
+stream until it got round to them, which the slice macros cannot store next
+to the rows that the Laplacians need. The slice also forms LD_k^1 and LD_k^2
+from its stored rows and streams them to the level filter, one value per
+slot. Only two of the K streams have a non-zero weight at any position, so
+the level filter selects those two, blends them and collapses levels 2 and 1
+for all streams at once.
+
+The reduce keeps one state word per column of its output. For input rows
+z(0), z(1), ... of one column it holds A, the partial sum of the next output
+row, E, the last even input row, and O, the last odd input row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input row
+     - Output
+     - New state
+   * - 0
+     -
+     - A = 6 z(0), E = z(0)
+   * - odd
+     -
+     - O = z(y)
+   * - 2
+     - A + 8 O + 2 z(2)
+     - A = E + 4 O + 6 z(2), E = z(2)
+   * - even, 4 and up
+     - A + 4 O + z(y)
+     - A = E + 4 O + 6 z(y), E = z(y)
+   * - N (no input)
+     - A + 4 O + E
+     -
+
+Outputs are rounded as (x + 8) >> 4. The row N one past the end is taken
+from E, so the flush lines carry no samples into any reduce: they only move
+the pipeline, and the result is the one that the mirrored lines of the
+function give. The input pyramid, whose last rows are never used, keeps the
+equivalent pair A and B = z(2y) + 4 z(2y+1) in 31 bits instead.
+
+Pipeline advance and SRAM access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer decides in each cycle whether the pipeline advances two cycles
+later, and registers the decision in one copy per unit (advance_next). Each
+unit delays its copy by one register into advance, which enables every
+pipeline clock gate of the unit. A slot is a cycle with advance set.
+
+A unit presents an SRAM request during a slot. The wrapper registers it
+beside the macro at the end of that slot, and raises ce_in only in the next
+cycle that advances, so the macro is never enabled in a cycle that does not
+advance and every request is made exactly once. The read word is captured at
+the next clock edge, whether the pipeline advances or not, and is due in the
+third slot after the request slot, where the requester takes it from the
+wrapper's read_data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Wrapper
+   * - s
+     - request, write and address presented
+   * - s + 1
+     - ce_in high, macro samples at the end of the slot
+   * - s + 2 or a stalled cycle before it
+     - word captured into the capture register
+   * - s + 3
+     - word on read_data, taken at the end of the slot
+
+Two reads in consecutive slots followed by a stall would bring the second
+word in while the first is still waiting for its slot, so each wrapper has a
+second holding register. A new word moves an untaken word from the capture
+register to the holding register, and read_data selects the older of the
+two. At most two words are ever waiting. A write lands in the macro at the
+end of slot s + 1, so a word that is read in the same or a later slot sees
+it. In test mode every wrapper holds ce_in low.
+
+Slots and tags
+~~~~~~~~~~~~~~
+
+The reference slot of a beat is the slot in which u_input holds it in its
+sample register. A frame runs through lines 0 to H-1, the flush lines H to
+H+2, and a drain that ends when the last output beat has left. Every line has
+exactly L = W/2 slots, because the input fills and cuts irregular lines. The
+sequencer keeps the tag (m, i), frame line and beat, of the reference slot,
+and counts delayed copies of it for the units that need them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Delay in slots after the reference
+     - Used by
+   * - reference
+     - 0
+     - input, input pyramid
+   * - slice k
+     - 2 + k (travels with the level-0 broadcast)
+     - slice k
+   * - level
+     - LEVEL_OFFSET - 8 = 12 + K
+     - level filter, input pyramid (ĝ feed), slices (Laplacian streams)
+   * - feed
+     - COLLAPSE_OFFSET - 8 = 9 + K
+     - level filter (coarse feed)
+   * - collapse
+     - COLLAPSE_OFFSET = 17 + K
+     - collapse
+
+Because L is a multiple of 4, the phase of a slot (slot count modulo 4) is
+the same as the reference beat modulo 4, and the SRAM schedules below use it.
+
+Levels 1 and 2
+~~~~~~~~~~~~~~
+
+Row r of G(D_k)^1 is produced during line 2r + 2, row q of G(D_k)^2 during
+line 4q + 6 and row s of G(D_k)^3 during line 8s + 14, each at the same pace
+as its input row. The Laplacians run on the level tag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level line m
+     - Work
+     - Rate
+   * - odd, m = 2Q + 9
+     - LD^1 row Q, then g^1 row Q
+     - one level-1 column per slot
+   * - m = 4P + 20
+     - LD^2 row P, then g^2 row P
+     - one level-2 column per two slots
+   * - other lines
+     - none
+     -
+
+The collapse uses g^1 row q while input lines 2q + 10 to 2q + 12 arrive, and
+row Q of g^1 uses g^2 rows that were finished at least three lines earlier.
+The lags are therefore δ_1 = 4 and δ_2 = 4. δ_2 cannot be 3: LD^2 row P
+would then have to run in line 4P + 19, where the slices are busy with LD^1,
+and its first columns would still be missing at W = 64. Rows that no output
+uses are computed anyway and are never read: LD^1 rows above H/2 - 4 and
+LD^2 rows above H/4 - 6.
+
+Memories
+~~~~~~~~
+
+All words below are for W = 512 and K = 10, and port use is in accesses per
+slot in the busiest line. Values are packed from bit 0 upwards in
+two's complement, value e of a word at bits [n e +: n] for an n-bit field.
+Sources that share a phase take turns. Where a line ends in a partial word
+(L not a multiple of 8), the source that loses its turn waits one span of
+four slots, which every requester allows for.
+
+Slice macro A (fakeram_256x128):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Contents
+     - Phase
+     - Port use
+   * - 0 to 63
+     - level-0 reduce, A (17 bits) and E (13 bits) of columns 4w to 4w+3
+     - 0 read, 1 write
+     - 0.50 in even lines
+   * - 64 to 95
+     - level-0 reduce, O of columns 8w to 8w+7 (13 bits)
+     - 2
+     - 0.125
+   * - 96 to 111
+     - reduce 1 to 2, O of level-2 columns 8w to 8w+7
+     - 2
+     - 0.0625
+   * - 112 to 127
+     - reduce 2 to 3, A and E of level-3 columns 4w to 4w+3
+     - 3
+     - 0.125 in lines 8s + 14
+   * - 128 to 135
+     - reduce 2 to 3, O of level-3 columns 8w to 8w+7
+     - 3
+     - 0.03
+   * - 136 to 255
+     - unused
+     -
+     -
+
+Macro A holds 136 words (53%) and is at most 84% busy (lines 8s + 14).
+
+Slice macro B (fakeram_256x128):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Contents
+     - Phase
+     - Port use
+   * - 0 to 127
+     - G(D_k)^1 rows, 4-row ring, row r at 32 (r mod 4), 8 columns a word
+     - 0 write, 1 and 3 read
+     - write 0.125, expand 0.125, LD^1 0.125
+   * - 128 to 191
+     - G(D_k)^2 rows, 4-row ring, row q at 128 + 16 (q mod 4)
+     - 0 write, 3 read
+     - write 0.0625, LD^1 0.125, LD^2 0.0625
+   * - 192 to 207
+     - G(D_k)^3 rows, 2-row ring, row s at 192 + 8 (s mod 2)
+     - 1 write, 3 read
+     - write 0.03, LD^2 0.0625
+   * - 208 to 239
+     - reduce 1 to 2, A and E of level-2 columns 4w to 4w+3
+     - 2 read and write
+     - 0.25 in lines 4q + 6
+   * - 240 to 255
+     - unused
+     -
+     -
+
+Macro B holds 240 words (94%) and is at most 59% busy. The level-0 expand
+reads G(D_k)^1 row p during lines 2p + 3 and 2p + 4, and the ring keeps a row
+until line 2r + 10, after LD^1 has read it. The G(D_k)^2 ring keeps row q
+until LD^2 row q in line 4q + 20, the G(D_k)^3 ring keeps row s until LD^2
+row 2s + 1 in line 8s + 24.
+
+Input macros S0, S1 and S2 (fakeram_256x64):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro, words
+     - Contents
+     - Phase
+     - Port use
+   * - S0 to S2, 0 to 103
+     - delayed l, a delay line of 3L + 12 beats, 8 beats (192 bits) a word
+       spread over the three macros at one address
+     - 2 (read and write in alternate spans)
+     - 0.25
+   * - S0, 104 to 167
+     - reduce of l, A (16 bits) and B (15 bits) of columns 4w and 4w+1
+     - 0 read, 1 write
+     - 0.50
+   * - S1, 104 to 167
+     - reduce of l, A and B of columns 4w+2 and 4w+3
+     - 0 read, 1 write
+     - 0.50
+   * - S0, 168 to 231
+     - ĝ^1 rows with r mod 4 = 0 and 1, 8 bytes a word
+     - 3
+     - 0.125
+   * - S1, 168 to 231
+     - ĝ^1 rows with r mod 4 = 2 and 3
+     - 3
+     - 0.125
+   * - S2, 104 to 167
+     - reduce of G^1, A and B of level-2 columns 2w and 2w+1
+     - 0 read, 1 write
+     - 0.50 in even lines
+   * - S2, 168 to 231
+     - ĝ^2 rows, 4-row ring, row q at 168 + 16 (q mod 4)
+     - 3
+     - 0.0625
+   * - each, 232 to 255
+     - unused
+     -
+     -
+
+Each of S0 to S2 holds 232 words (91%) and is at most 88% busy. A ĝ byte is
+min(255, (G + 8) >> 4), and ĝ is 16 times the byte.
+
+Level filter macro S3 (fakeram_256x64), planned as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Contents
+     - Phase
+     - Port use
+   * - 0 to 127
+     - g^1 rows, 2-row ring, row q at 64 (q mod 2), 4 values of 14 bits a
+       word
+     - 0 and 1 read (upper and lower row), 2 write
+     - read 0.50, write 0.25
+   * - 128 to 191
+     - g^2 rows, 2-row ring, row p at 128 + 32 (p mod 2)
+     - 2 write, 3 read
+     - write 0.125, read 0.25
+   * - 192 to 255
+     - unused
+     -
+     -
+
+S3 holds 192 words (75%) and is at most 75% busy (odd level lines). A g^1 row
+q is written in level line 2q + 9 and read for the collapse in lines 2q + 10
+to 2q + 12, and a g^2 row p is written in line 4p + 20 and read up to line
+4p + 27, so two rows of each are enough.
+
+Level filter interface
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every port of ltm_level_filter is driven from a register at its source and
+changes only at the end of a slot. Its parameter is REMAP_LEVELS (K).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - clk
+     - in
+     - 1
+     - core clock after the clock mux
+   * - reset
+     - in
+     - 1
+     - synchronous reset, active high, a registered copy
+   * - advance, advance_next
+     - in
+     - 1 each
+     - this cycle is a slot, the next cycle is a slot (registered copies)
+   * - test_mode, scan_en
+     - in
+     - 1 each
+     - to the S3 wrapper and to the SE pin of every clock gate
+   * - level_values
+     - in
+     - 12 K
+     - active γ_k at [12 k +: 12]
+   * - level_reciprocals
+     - in
+     - 16 (K - 1)
+     - active inv_k at [16 k +: 16]
+   * - level_valid, level_line, level_column
+     - in
+     - 1, 15, 8
+     - level tag: in a frame, frame line m, column c
+   * - feed_valid, feed_line, feed_column
+     - in
+     - 1, 15, 8
+     - feed tag: in a frame, frame line m, column c
+   * - pyramid_ghat
+     - in
+     - 8
+     - ĝ byte for the level tag of the same slot
+   * - slice_laplacian
+     - in
+     - 14 K
+     - LD of slice k at [14 k +: 14], for the level tag of 8 slots earlier
+   * - coarse_upper, coarse_lower
+     - out
+     - 14 each
+     - g^1 for the feed tag of 8 slots earlier
+
+For a level tag (m, c) with c < L, m odd and m >= 9, Q = (m - 9)/2,
+pyramid_ghat is the byte of ĝ^1(Q, c) and slice_laplacian, 8 slots later,
+holds LD_k^1(Q, c). For m = 4P + 20, pyramid_ghat is the byte of
+ĝ^2(P, c >> 1) and slice_laplacian, 8 slots later, holds LD_k^2(P, c >> 1),
+so each level-2 value is given in two slots. In other slots both are
+undefined.
+
+For a feed tag (m, c) with c < L and m >= 11, let p = (m - 11) >> 1. Eight
+slots later coarse_upper must hold g^1(p, c), and when m - 11 is odd
+coarse_lower must hold g^1(p + 1, c). The collapse ignores both ports for
+m < 11 and coarse_lower when m - 11 is even. Rows of g^2 above the top of the
+frame are zero in the level filter. The g^1 column that belongs to the
+slice_laplacian values of a slot must be written to S3 within 12 slots of
+that slot, and a g^2 column within 16, which leaves at least 5 slots of
+margin at W = 64.
+
+The level filter selects the two streams k* and k* + 1 that the weight of ĝ
+picks, in ceil(K/4) groups of up to four streams, each group with its own
+registered select stage and the final stage decoded a cycle ahead. A weight
+is given as the pair (k*, a) with k* from 0 to K - 2: w_k* = 256 - a,
+w_k*+1 = a. Below γ_0 the pair is (0, 0) and at or above γ_K-1 it is
+(K - 2, 256). The level filter reads no words from the slice macros, and its
+own macro serves at most three words in four slots.
+
+Assertions
+~~~~~~~~~~
+
+The RTL checks with immediate assertions that no wrapper gets a request that
+collides with another in the same slot and phase, that no source asks for
+the port again before its previous request was served, that a capture never
+finds both words still waiting, and that no coarse row is read before the
+current frame has written it (rows produced are counted per frame in the
+slices and in the level filter).
+
+Latency
+~~~~~~~
+
+Output beat i of line n leaves the block 3 W/2 + 24 + K cycles after input
+beat i of line n is accepted, when the stream has no bubbles and no
+backpressure and the input buffer is empty. The first beat of a frame waits
+for three lines, and the last beat of a frame leaves 24 + K cycles after the
+last flush slot.

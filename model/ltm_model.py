@@ -6,7 +6,7 @@ from typing import List, NamedTuple
 import numpy as np
 
 LAG_1 = 4
-LAG_2 = 3
+LAG_2 = 4
 
 SEGMENTS = 16
 KERNEL = (1, 4, 6, 4, 1)
