@@ -7,7 +7,8 @@ the clock and power plans, and the block's own hazards. Each row below is a
 fault that a case showed, with the fix that the design carries and the test or
 run that covers it. Rows 1 to 11 come from the first review of the plan, rows
 12 to 14 from a second reading of the plan and the requirements, in which
-nothing was run. The column "Status" says what has been run on the current
+nothing was run, and rows 15 and 16 from the architecture that the
+specification gives, which changed the plan. The column "Status" says what has been run on the current
 design; the README gives the commit.
 
 .. list-table::
@@ -163,4 +164,29 @@ design; the README gives the commit.
      - Each macro read path has a second holding register and a select, so a
        word not yet taken survives a stall.
      - Bench run ``stalls`` with heavy random bubbles and backpressure.
+     - see README
+   * - 15
+     - With the plan's storage, a direct-form reduce of levels 1 and 2 in the
+       shared level filter needs about six rows of G(D_k)^1 (192 words) and
+       six of G(D_k)^2 (96 words) in each slice's macro B, 288 words against
+       256, beside three r_k alignment lines in macro A. Counted from the word
+       maps, nothing run.
+     - high
+     - Each slice reduces its own stream into levels 1 to 3 while the rows
+       arrive, keeping one state word per output column, forms LD_k^1 and
+       LD_k^2, and streams them to the level filter, which selects the two
+       weighted streams, blends them and collapses levels 2 and 1 for all
+       streams. The slice remaps the delayed l again instead of storing r_k.
+       Note that the level 1 to 3 filters are then per slice, not shared as
+       the statement of work lists them.
+     - Word maps in the specification; the workload at K = 10 against the
+       model; cell count per slice at synthesis.
+     - see README
+   * - 16
+     - With δ_2 = 3, LD_k^2 row P would run in line 4P + 19, where the slices
+       are busy with LD_k^1, and its first columns would still be missing at
+       W = 64.
+     - medium
+     - δ_2 = 4, in the specification and the model.
+     - Every bench run against the model.
      - see README

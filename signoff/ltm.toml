@@ -1,0 +1,32 @@
+# Tone mapper sign-off
+
+include = "signoff/ltm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/synth.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+# Functional and scan shift modes from one SDC
+[[mode]]
+name = "func"
+sdc = ["constraints/ltm.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ltm.sdc"]
+
+# Kit macros
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Scan chains are stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to scan flops after the floorplan and stitched into eight chains after global placement"
