@@ -19,11 +19,14 @@ RTL_FILES = $(foreach file,$(rtl_entries),$(if $(wildcard $(file)),$(file),$(dir
 unexport stamp stage cell_libs rtl_entries
 .SECONDARY:
 
-.PHONY: synth floorplan place flow check-floorplan clean FORCE
+.PHONY: synth floorplan place cts grt route flow check-floorplan clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW)/3_pdn.odb
 place: $(FLOW)/4_place.odb
+cts: $(FLOW)/5_cts.odb
+grt: $(FLOW)/6_grt.odb
+route: $(FLOW)/6_final.def
 flow: $(FLOW)/place_func.rpt $(FLOW)/place_shift.rpt
 
 # Stamp a step's inputs by content: the file changes only when a sum or a setting does
@@ -84,6 +87,30 @@ $(FLOW)/4_place.sum: $(FLOW)/3_pdn.odb FORCE
 $(FLOW)/4_place.odb: $(FLOW)/4_place.sum
 	$(call stage,$(FLOW)/3_pdn.odb,place.tcl)
 	@cat $(SCAN_REPORT)
+
+# Clock tree, trunk and repair at both corners
+$(FLOW)/5_cts.sum: $(FLOW)/4_place.odb FORCE
+	$(call stamp,$< $(SDC) $(WITHDRAWN_LIST) flow/cts.tcl flow/even_sites.tcl,$(CTS_VARS) $(PLACE_VARS) BARRED_CELLS)
+$(FLOW)/5_cts.odb: $(FLOW)/5_cts.sum
+	$(call stage,$(FLOW)/4_place.odb,cts.tcl)
+
+# Global and detailed routing, with fill
+$(FLOW)/6_grt.sum: $(FLOW)/5_cts.odb FORCE
+	$(call stamp,$< $(SDC) $(WITHDRAWN_LIST) flow/route.tcl flow/even_sites.tcl,$(ROUTE_VARS) BARRED_CELLS)
+$(FLOW)/6_grt.odb: ROUTE_STEP = global
+$(FLOW)/6_grt.odb: $(FLOW)/6_grt.sum
+	$(call stage,$(FLOW)/5_cts.odb,route.tcl)
+	@grep -h "^worst slack\|^tns\|overflow" $(@:.odb=.log) | tail -6
+
+$(FLOW)/7_route.sum: $(FLOW)/6_grt.odb FORCE
+	$(call stamp,$< $(SDC) flow/route.tcl,$(ROUTE_VARS))
+$(FLOW)/7_route.odb: ROUTE_STEP = detailed
+$(FLOW)/7_route.odb: $(FLOW)/7_route.sum
+	$(call stage,$(FLOW)/6_grt.odb,route.tcl)
+
+# The routed layout under the name that sign-off reads
+$(FLOW)/6_final.def: $(FLOW)/7_route.odb
+	cp $(FLOW)/7_route.def $@
 
 # Reports at the slow corner, one for each mode
 $(FLOW)/place_%.sum: $(FLOW)/4_place.odb FORCE

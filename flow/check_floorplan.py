@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check"""
+"""Floorplan, scan and layout check"""
 
 import argparse
 import re
@@ -70,12 +70,17 @@ class Def:
             self.rows.append((x / self.scale, y / self.scale, (x + count_x * step_x) / self.scale, (y + max(count_y, 1) * max(step_y, 1)) / self.scale))
 
         self.components = {}
+        self.raw_locations = {}
+        self.raw_rows = []
+        for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\d+)", text, re.M):
+            self.raw_rows.append(tuple(int(value) for value in match.groups()))
         for statement in section(text, "COMPONENTS"):
             words = statement.split()
             place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
             location = None
             if place:
                 location = (int(place.group(2)) / self.scale, int(place.group(3)) / self.scale, place.group(4))
+                self.raw_locations[unescape(words[1])] = (int(place.group(2)), int(place.group(3)))
             self.components[unescape(words[1])] = (words[2], location)
 
         self.pins = {}
@@ -372,14 +377,102 @@ def check_withdrawn(check, label, masters, withdrawn, pattern):
                "%d instances of %s" % (count, ", ".join(found[:6])) if count else "none in %d instances" % len(masters))
 
 
+def check_slvt(check, design, settings):
+    cells = [master for master, _ in design.components.values() if not is_macro(master) and not is_physical(master)]
+    if not cells:
+        raise Unreadable("no standard cells")
+    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    limit = float(settings["SLVT_SHARE_MAX"])
+    share = 100.0 * slvt / len(cells)
+    check.item("slvt share", share <= limit, "%.1f%% of %d cells, limit %.0f%%" % (share, len(cells), limit))
+
+
+def check_gaps(check, design, sizes):
+    """Count the row gaps that no filler can close: one site wide, or filled by the withdrawn one-site filler."""
+    rows = {}
+    for x, y, count, step in design.raw_rows:
+        rows.setdefault(y, []).append((x, x + count * step, step))
+    if not rows:
+        raise Unreadable("no rows")
+    occupied = {}
+    for name, (master, _) in design.components.items():
+        if name not in design.raw_locations or is_macro(master):
+            continue
+        if master not in sizes:
+            raise Unreadable("no LEF size for %s" % master)
+        x, y = design.raw_locations[name]
+        occupied.setdefault(y, []).append((x, x + round(sizes[master][0] * design.scale)))
+    single = []
+    open_sites = 0
+    for y, segments in rows.items():
+        cells = sorted(occupied.get(y, []))
+        for start, end, step in segments:
+            position = start
+            for left, right in cells:
+                if right <= start or left >= end:
+                    continue
+                if left > position:
+                    width = (left - position) // step
+                    open_sites += width
+                    if width == 1:
+                        single.append((position / design.scale, y / design.scale))
+                position = max(position, right)
+            if end > position:
+                width = (end - position) // step
+                open_sites += width
+                if width == 1:
+                    single.append((position / design.scale, y / design.scale))
+    half_fillers = sum(1 for master, _ in design.components.values() if master.startswith("FILLERxp5"))
+    check.item("one-site gaps", not single and not half_fillers,
+               "%d one-site gaps%s, %d FILLERxp5, %d open sites in all" % (
+                   len(single), " (first at %.3f, %.3f um)" % single[0] if single else "", half_fillers, open_sites))
+
+
+def check_gating(check, design, settings):
+    masters = {name: master for name, (master, _) in design.components.items()}
+    loads = {}
+    drives = {}
+    for net, connections in design.nets.items():
+        for owner, pin in connections:
+            if owner != "PIN":
+                loads.setdefault(net, []).append((owner, pin))
+                drives[(owner, pin)] = net
+    flops = [name for name, master in masters.items() if master.startswith(("SDF", "DFF"))]
+    if not flops:
+        raise Unreadable("no flops")
+    gated = set()
+    for name, master in masters.items():
+        if not master.startswith("ICG"):
+            continue
+        queue = [drives.get((name, "GCLK"))]
+        seen = set()
+        while queue:
+            net = queue.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for owner, pin in loads.get(net, []):
+                load = masters.get(owner, "")
+                if pin == "CLK" and load.startswith(("SDF", "DFF")):
+                    gated.add(owner)
+                elif pin == "A" and load.startswith(("BUF", "INV", "CKINV")):
+                    queue.append(drives.get((owner, "Y")))
+    share = 100.0 * len(gated) / len(flops)
+    floor = float(settings["GATED_SHARE_MIN"])
+    check.item("clock gating", share >= floor,
+               "%d of %d flops behind %d clock gates (%.1f%%), floor %.0f%%" % (
+                   len(gated), len(flops), sum(1 for master in masters.values() if master.startswith("ICG")), share, floor))
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Hold a placed design to its floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Hold a placed and a routed design to the floorplan, scan and layout targets.")
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--withdrawn", required=True)
     parser.add_argument("--synth", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
+    parser.add_argument("--final", help="routed and filled DEF, for the layout targets")
     args = parser.parse_args()
 
     check = Check()
@@ -405,6 +498,18 @@ def main():
         check_layers(check, placed, settings)
         check_withdrawn(check, "synthesized netlist", netlist_cells(args.synth), withdrawn, pattern)
         check_withdrawn(check, "placed design", [master for master, _ in placed.components.values()], withdrawn, pattern)
+        if args.final:
+            for key in ("SLVT_SHARE_MAX", "GATED_SHARE_MIN"):
+                if key not in settings:
+                    raise Unreadable("%s lacks %s" % (args.config, key))
+            print("reading %s" % args.final, flush=True)
+            final = Def(args.final)
+            check_slvt(check, final, settings)
+            check_gaps(check, final, sizes)
+            check_withdrawn(check, "final netlist", [master for master, _ in final.components.values()], withdrawn, pattern)
+            check_layers(check, final, settings)
+            check_chains(check, final, settings)
+            check_gating(check, final, settings)
     except (Unreadable, OSError, KeyError, ValueError) as error:
         print("FAIL unreadable input: %s" % error, flush=True)
         return 2

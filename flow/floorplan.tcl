@@ -110,6 +110,72 @@ tapcell -distance $::env(TAP_DISTANCE) \
     -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
+# Put the rows and taps on a two-site grid
+# The late kit release withdraws the one-site filler, so every gap in a row must be an even number of sites.
+# Each row drops a site if its count is odd, each tap moves to an even offset, and later stages keep cells on even sites.
+proc move_tap {tap x y} {
+    set status [$tap getPlacementStatus]
+    $tap setPlacementStatus PLACED
+    $tap setLocation $x $y
+    $tap setPlacementStatus $status
+}
+set site_step [expr {round($site_width * $dbu)}]
+set core_right_dbu [$core xMax]
+set taps_by_y {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(TAP_CELL)} {
+        dict lappend taps_by_y [lindex [$inst getLocation] 1] $inst
+    }
+}
+foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    set count [$row getSiteCount]
+    set end [expr {$x + $count * $site_step}]
+    set taps {}
+    if {[dict exists $taps_by_y $y]} {
+        foreach tap [dict get $taps_by_y $y] {
+            set tap_x [lindex [$tap getLocation] 0]
+            if {$tap_x >= $x && $tap_x < $end} {
+                lappend taps $tap
+            }
+        }
+    }
+    if {$count % 2} {
+        set name [$row getName]
+        set site [$row getSite]
+        set orient [$row getOrient]
+        set direction [$row getDirection]
+        set spacing [$row getSpacing]
+        odb::dbRow_destroy $row
+        incr count -1
+        if {$end == $core_right_dbu} {
+            incr x $site_step
+            foreach tap $taps {
+                lassign [$tap getLocation] tap_x tap_y
+                if {$tap_x < $x} {
+                    move_tap $tap $x $tap_y
+                }
+            }
+        } else {
+            set end [expr {$end - $site_step}]
+            foreach tap $taps {
+                lassign [$tap getLocation] tap_x tap_y
+                set tap_width [[$tap getMaster] getWidth]
+                if {$tap_x + $tap_width > $end} {
+                    move_tap $tap [expr {$end - $tap_width}] $tap_y
+                }
+            }
+        }
+        odb::dbRow_create $block $name $site $x $y $orient $direction $count $spacing
+    }
+    foreach tap $taps {
+        lassign [$tap getLocation] tap_x tap_y
+        if {(($tap_x - $x) / $site_step) % 2} {
+            move_tap $tap [expr {$tap_x - $site_step}] $tap_y
+        }
+    }
+}
+
 # Place scan_in[i] and scan_out[i] at the height of chain i, whose flops form the i-th band from the south
 set chains $::env(SCAN_CHAINS)
 set die_width [expr {$core_width + 2 * $margin}]

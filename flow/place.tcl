@@ -31,7 +31,7 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven -incremental
 
 # Repair slew, load and fan-out, then setup
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # Legalize

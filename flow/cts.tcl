@@ -1,0 +1,205 @@
+# Clock tree
+
+define_corners slow fast
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+}
+read_db $::env(PREVIOUS_DB)
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] even_sites.tcl]
+source [file join [file dirname [info script]] macro_registers.tcl]
+
+# Infer no clock-gating checks on plain gates, as sign-off does not.
+# The gate-level clock mux would otherwise get a hold check against the idle clock and draw hold buffers into the clock path.
+set ::sta_gated_clock_checks_enabled 0
+
+# Bar withdrawn cells and cells that no step may pick
+set barred [split [string trim [read [open $::env(WITHDRAWN_LIST)]]] "\n"]
+foreach pattern [concat $barred $::env(BARRED_CELLS) SDFH*] {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells]} {
+        set_dont_use $cells
+    }
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Price clock wires as M5, where the tree is routed
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Find the clock mux, the first cell that both clock ports reach
+proc port_loads {block port} {
+    set loads {}
+    foreach term [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$term isInputSignal]} {
+            lappend loads [[$term getInst] getName]
+        }
+    }
+    return $loads
+}
+set clock_loads [lsort -unique [port_loads $block clk]]
+set mux_names [lmap name [lsort -unique [port_loads $block scan_clk]] {
+    if {$name in $clock_loads} { set name } else continue
+}]
+if {[llength $mux_names] != 1} {
+    error "expected one clock mux on clk and scan_clk, found [llength $mux_names]: $mux_names"
+}
+set mux [$block findInst [lindex $mux_names 0]]
+set mux_output [lindex [lmap term [$mux getITerms] { if {[$term isOutputSignal]} { set term } else continue }] 0]
+set clock_root [$mux_output getNet]
+puts "Clock tree: mux [$mux getName] ([[$mux getMaster] getName]) drives [llength [$clock_root getITerms]] pins"
+
+# Put the mux beside the clock pins
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set mux_x [expr {[$core xMin] + round($::env(CTS_MUX_OFFSET) * $dbu)}]
+set mux_y [expr {[$core yMin] + (($pin_y - [$core yMin]) / $row_height) * $row_height}]
+$mux setLocation $mux_x $mux_y
+$mux setPlacementStatus PLACED
+
+# Aim the trunk at the middle of the registers, across the block
+set sum_y 0.0
+set registers 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set sum_y [expr {$sum_y + [lindex [$inst getLocation] 1]}]
+        incr registers
+    }
+}
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {round($sum_y / $registers)}]
+
+# Build the trunk from the mux to the centre, one buffer per stretch
+set trunk_master [$db findMaster $::env(CTS_TRUNK_BUFFER)]
+set length [expr {hypot($centre_x - $mux_x, $centre_y - $mux_y) / $dbu}]
+set stages [expr {max(1, int(ceil($length / $::env(CTS_TRUNK_SPACING))))}]
+set loads [lmap term [$clock_root getITerms] { if {[$term isInputSignal]} { set term } else continue }]
+set net $clock_root
+set trunk {}
+for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $trunk_master "clock_trunk_$stage"]
+    set x [expr {round($mux_x + ($centre_x - $mux_x) * $stage / double($stages))}]
+    set y [expr {round($mux_y + ($centre_y - $mux_y) * $stage / double($stages))}]
+    $buffer setLocation $x [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "clock_trunk_$stage"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend trunk $buffer
+}
+foreach term $loads {
+    $term disconnect
+    $term connect $net
+}
+set tree_root $net
+puts [format "Clock tree: trunk of %d %s over %.0f um to (%.1f, %.1f)" $stages $::env(CTS_TRUNK_BUFFER) $length \
+    [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
+
+# Legalize the mux and the trunk, then keep them out of repair's hands
+detailed_placement
+set_dont_touch [concat [list [$mux getName]] [lmap inst $trunk { $inst getName }]]
+
+# Build the gated branches, then the tree from the trunk's end
+# The builder balances a gated branch only against the time already standing behind its gate, so the branches go first.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+set cts_options [list -buf_list $::env(CTS_TREE_BUFFERS) -root_buf [lindex $::env(CTS_TREE_BUFFERS) 0] -max_skew $::env(CTS_MAX_SKEW)]
+if {[llength $gated_nets]} {
+    clock_tree_synthesis -clk_nets $gated_nets -no_tree_balance {*}$cts_options
+}
+clock_tree_synthesis -clk_nets [list [$tree_root getName]] {*}$cts_options
+report_cts
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Time the tree without the idle clock port
+# The other mode's clock port has a budget that would reach the clock pins through the mux, so it is cut while the tree is timed.
+set clock_name [get_name [lindex [all_clocks] 0]]
+set idle_clock [expr {$clock_name eq "clk" ? "scan_clk" : "clk"}]
+set_disable_timing [get_ports $idle_clock]
+set lead_corner $::env(SKEW_LEAD_CORNER)
+
+# Clock each macro ahead of its interface registers
+# The builder gives each macro a leaf buffer of its own, balanced with the registers. The macros need 50 ps of hold on
+# every input, so each leaf buffer's input moves up the tree, one level at a time, until the macro leads by CTS_MACRO_LEAD.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set times {}
+    foreach register [macro_registers $inst] {
+        set time [clock_latency $clock_name [get_pins "[$register getName]/CLK"] $lead_corner]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} {
+        error "[$inst getName] has no clocked interface registers"
+    }
+    set registers [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set clock_pin [$inst findITerm clk]
+    set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+    set lead [expr {$registers - [clock_latency $clock_name [get_pins "[$inst getName]/clk"] $lead_corner]}]
+    set moves 0
+    while {$lead < $::env(CTS_MACRO_LEAD) - $::env(CTS_MACRO_LEAD_TOLERANCE)} {
+        if {[llength [[$clock_pin getNet] getITerms]] != 2} {
+            error "[$inst getName] shares its leaf net [[$clock_pin getNet] getName]"
+        }
+        set input [$leaf findITerm A]
+        set parent [[[$input getNet] getFirstOutput] getInst]
+        if {![regexp {^BUF} [[$parent getMaster] getName]] || [$parent getName] in [lmap buffer $trunk { $buffer getName }]} break
+        set above [[$parent findITerm A] getNet]
+        $input disconnect
+        $input connect $above
+        incr moves
+        set lead [expr {$registers - [clock_latency $clock_name [get_pins "[$inst getName]/clk"] $lead_corner]}]
+    }
+    puts [format "Clock tree: %s leads %d registers by %.1f ps, %d levels up" [$inst getName] [llength $times] $lead $moves]
+}
+unset_disable_timing [get_ports $idle_clock]
+
+# Keep the tree as it stands through repair
+set clock_nets [lmap net [$block getNets] { if {[$net getSigType] eq "CLOCK"} { $net getName } else continue }]
+puts "Clock tree: [llength $clock_nets] clock nets kept"
+set_dont_touch $clock_nets
+
+# Legalize the tree
+legalize_on_even_sites
+
+# Count port budgets from the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_clock_skew -digits 1 -corner slow
+report_clock_skew -digits 1 -corner fast
+
+# Give scan_en and test_mode buffer trees, then repair setup and hold at both corners
+repair_design -case_ports
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -hold_missed_only
+legalize_on_even_sites
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+
+write_db $::env(STAGE_DB)
+write_def $::env(STAGE_DEF)

@@ -1,0 +1,209 @@
+# Two-site placement grid
+
+# Pad every odd-width cell by one site on its right, so that each cell with its padding is an even number of sites wide
+proc pad_odd_cells {{sites 1}} {
+    set block [ord::get_db_block]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set odd {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master isBlock] || [$master getType] ne "CORE"} continue
+            if {([$master getWidth] / $site_width) % 2} {
+                lappend odd [$master getName]
+            }
+        }
+    }
+    set_placement_padding -masters $odd -right $sites
+
+    # Pad the taps too, since the legalizer keeps no padding of a movable cell against a fixed one
+    set_placement_padding -masters $::env(TAP_CELL) -left $sites -right $sites
+}
+
+# Widen one odd cell of a stretch by a site, keeping its function
+set ::parity_swaps {BUFx2 BUFx3 BUFx4 BUFx4f INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 SDFHx1 SDFHx2}
+
+# Place the cells of each stretch between fixed cells so that every gap is an even number of sites, and return the
+# cells that found no room there. A stretch that holds an odd number of odd-width cells gets one of them widened.
+proc place_on_even_sites {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set step [expr {2 * $site}]
+
+    set rows_by_y {}
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x y
+        dict lappend rows_by_y $y [list $x [expr {$x + [$row getSiteCount] * $site}]]
+    }
+    set cells_by_y {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} continue
+        lassign [$inst getLocation] x y
+        dict lappend cells_by_y $y [list $x [$master getWidth] $inst [expr {[$inst getPlacementStatus] ne "PLACED"}]]
+    }
+
+    set moved 0
+    set widened 0
+    set homeless {}
+    dict for {y cells} $cells_by_y {
+        if {![dict exists $rows_by_y $y]} {
+            error "cells at y = $y lie in no row"
+        }
+        set carried {}
+        foreach segment [lsort -integer -index 0 [dict get $rows_by_y $y]] {
+            lassign $segment start end
+
+            # Cut the row at its fixed cells into stretches
+            set stretches {}
+            set low $start
+            set loose {}
+            foreach cell [lsort -integer -index 0 $cells] {
+                lassign $cell x width inst fixed
+                if {$x < $start || $x >= $end} continue
+                if {!$fixed} {
+                    lappend loose $cell
+                    continue
+                }
+                if {($x - $start) % $step || $width % $step} {
+                    error "fixed cell [$inst getName] is off the two-site grid"
+                }
+                lappend stretches [list $low $x $loose]
+                set low [expr {$x + $width}]
+                set loose {}
+            }
+            lappend stretches [list $low $end $loose]
+
+            foreach stretch $stretches {
+                lassign $stretch low high loose
+                set loose [concat [lmap cell $carried { lset cell 0 $low }] $loose]
+                set carried {}
+
+                # Leave out the smallest cells while the stretch is overfull
+                set total [tcl::mathop::+ 0 {*}[lmap cell $loose { lindex $cell 1 }]]
+                while {$total > $high - $low} {
+                    set smallest [lindex [lsort -integer -index 1 $loose] 0]
+                    set loose [lsearch -all -inline -not -exact $loose $smallest]
+                    lappend homeless [lindex $smallest 2]
+                    set total [expr {$total - [lindex $smallest 1]}]
+                }
+
+                # Make the count of odd-width cells even, by widening one or else by sending one away
+                set odd [lmap cell $loose { if {([lindex $cell 1] / $site) % 2} { set cell } else continue }]
+                if {[llength $odd] % 2} {
+                    set done 0
+                    if {$total + $site <= $high - $low} {
+                        set flops {}
+                        set others {}
+                        foreach cell $odd {
+                            if {[string match SDFH* [[[lindex $cell 2] getMaster] getName]]} {
+                                lappend flops $cell
+                            } else {
+                                lappend others $cell
+                            }
+                        }
+                        foreach cell [concat $others $flops] {
+                            set inst [lindex $cell 2]
+                            if {![regexp {^([A-Za-z0-9]+)(_.*)$} [[$inst getMaster] getName] -> base suffix]} continue
+                            if {![dict exists $::parity_swaps $base]} continue
+                            set wider [$db findMaster [dict get $::parity_swaps $base]$suffix]
+                            if {$wider eq "NULL"} continue
+                            $inst swapMaster $wider
+                            set index [lsearch -exact $loose $cell]
+                            lset loose $index 1 [$wider getWidth]
+                            incr total $site
+                            incr widened
+                            set done 1
+                            break
+                        }
+                    }
+                    # Otherwise narrow an even-width cell by a site
+                    if {!$done} {
+                        dict for {narrow wide} $::parity_swaps {
+                            foreach cell $loose {
+                                set inst [lindex $cell 2]
+                                if {![regexp {^([A-Za-z0-9]+)(_.*)$} [[$inst getMaster] getName] -> base suffix] || $base ne $wide} continue
+                                set narrower [$db findMaster $narrow$suffix]
+                                if {$narrower eq "NULL"} continue
+                                $inst swapMaster $narrower
+                                lset loose [lsearch -exact $loose $cell] 1 [$narrower getWidth]
+                                incr total -$site
+                                incr widened
+                                set done 1
+                                break
+                            }
+                            if {$done} break
+                        }
+                    }
+
+                    # Otherwise hand the smallest odd cell on to the next stretch of the row
+                    if {!$done} {
+                        set smallest [lindex [lsort -integer -index 1 $odd] 0]
+                        set loose [lsearch -all -inline -not -exact $loose $smallest]
+                        lappend carried $smallest
+                    }
+                }
+
+                # Pack left to right with even gaps, then pull back from the right end
+                set plan {}
+                set free $low
+                foreach cell $loose {
+                    lassign $cell x width inst
+                    set gap [expr {max(0, $x - $free)}]
+                    set new [expr {$free + $step * round(double($gap) / $step)}]
+                    lappend plan [list $new $width $inst $x]
+                    set free [expr {$new + $width}]
+                }
+                set limit $high
+                for {set index [expr {[llength $plan] - 1}]} {$index >= 0} {incr index -1} {
+                    lassign [lindex $plan $index] new width
+                    if {$new + $width > $limit} {
+                        set new [expr {$limit - $width}]
+                    } elseif {(($limit - $new - $width) / $site) % 2} {
+                        incr new $site
+                    }
+                    lset plan $index 0 $new
+                    set limit $new
+                }
+                foreach entry $plan {
+                    lassign $entry new width inst x
+                    if {$new < $low} {
+                        error "stretch at y = $y from $low has no room for [$inst getName]"
+                    }
+                    if {$new != $x} {
+                        $inst setLocation $new $y
+                        incr moved
+                    }
+                }
+            }
+        }
+        foreach cell $carried {
+            lappend homeless [lindex $cell 2]
+        }
+    }
+    puts "Even gaps: $moved cells moved, $widened resized by a site, [llength $homeless] without room in their stretch"
+    return $homeless
+}
+
+# Legalize with padding and put every cell on an even site, moving cells out of overfull rows
+proc legalize_on_even_sites {} {
+    set block [ord::get_db_block]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set core [$block getCoreArea]
+    detailed_placement
+    for {set round 1} {$round <= 10} {incr round} {
+        set homeless [place_on_even_sites]
+        if {![llength $homeless]} {
+            return
+        }
+        # Offset each one by some rows and a fraction of a site, so that the legalizer must place it again elsewhere
+        foreach inst $homeless {
+            lassign [$inst getLocation] x y
+            set y [expr {$y + ($round % 2 ? 1 : -1) * (2 * $round) * $row_height}]
+            set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
+            $inst setLocation [expr {$x + 1}] $y
+        }
+        detailed_placement
+    }
+    error "cells still without room on the two-site grid after ten rounds"
+}

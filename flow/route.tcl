@@ -1,0 +1,71 @@
+# Routing
+
+define_corners slow fast
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+}
+read_db $::env(PREVIOUS_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::sta_gated_clock_checks_enabled 0
+source [file join [file dirname [info script]] even_sites.tcl]
+
+# Bar withdrawn cells and cells that no step may pick
+set barred [split [string trim [read [open $::env(WITHDRAWN_LIST)]]] "\n"]
+foreach pattern [concat $barred $::env(BARRED_CELLS) SDFH*] {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells]} {
+        set_dont_use $cells
+    }
+}
+
+# Keep signals and clocks below the M8 and M9 grid
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+proc report_timing_summary {} {
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_checks -path_delay max -scene slow -digits 1 -fields {slew cap fanout}
+    report_checks -path_delay min -scene fast -digits 1
+}
+
+if {$::env(ROUTE_STEP) eq "global"} {
+    # Route on the gcell grid
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
+    global_route -congestion_report_file [file rootname $::env(STAGE_DB)]_congestion.rpt -verbose
+
+    # Repair setup and hold on the global routes, then route again around the moved cells
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -hold_missed_only
+    legalize_on_even_sites
+    global_route -congestion_report_file [file rootname $::env(STAGE_DB)]_congestion.rpt -verbose
+
+    # Repair antennas on the global routes
+    if {[check_antennas]} {
+        repair_antennas -jumper_only
+    }
+
+    estimate_parasitics -global_routing
+    report_timing_summary
+} else {
+    # Fill every gap with two-site fillers and decaps before the wires go in
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+
+    # Route in detail
+    detailed_route -output_drc [file rootname $::env(STAGE_DB)]_drc.rpt -verbose 1
+    check_antennas
+}
+
+write_db $::env(STAGE_DB)
+write_def $::env(STAGE_DEF)
