@@ -314,8 +314,10 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Within a frame the block accepts one image beat per cycle and needs no gap
-between lines, so a 512-pixel line takes 256 cycles and the line period in the
-sustained workload is 256 cycles. Packet beats, input bubbles and output
+between lines when W is a multiple of 32, so a 512-pixel line takes 256 cycles
+and the line period in the sustained workload is 256 cycles. For other widths
+a line takes 16 ceil(W/32) cycles, and s_axis_tready is low for the extra
+cycles of each line once the input buffer is full. Packet beats, input bubbles and output
 backpressure stall the whole pipeline. Throughput does not depend on K.
 
 Architecture
@@ -424,9 +426,11 @@ Pipeline advance and SRAM access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sequencer decides in each cycle whether the pipeline advances two cycles
-later, and registers the decision in one copy per unit (advance_next). Each
-unit delays its copy by one register into advance, which enables every
-pipeline clock gate of the unit. A slot is a cycle with advance set.
+later. It registers the decision in one copy per unit (advance_next), and
+that copy once more into the unit's advance, which enables every pipeline
+clock gate of the unit. A slot is a cycle with advance set. The decision
+needs a beat in the input buffer for every slot that takes one and room for
+the beat in the output buffer, both counted with the slots already decided.
 
 A unit presents an SRAM request during a slot. The wrapper registers it
 beside the macro at the end of that slot, and raises ce_in only in the next
@@ -458,117 +462,123 @@ two. At most two words are ever waiting. A write lands in the macro at the
 end of slot s + 1, so a word that is read in the same or a later slot sees
 it. In test mode every wrapper holds ce_in low.
 
+The reset is registered at the west edge and copied into one register for
+each unit. The two handshake registers at the ports, s_axis_tready and
+m_axis_tvalid, also take rst_n directly, so that they are low from the first
+edge at which rst_n is low.
+
 Slots and tags
 ~~~~~~~~~~~~~~
 
 The reference slot of a beat is the slot in which u_input holds it in its
 sample register. A frame runs through lines 0 to H-1, the flush lines H to
-H+2, and a drain that ends when the last output beat has left. Every line has
-exactly L = W/2 slots, because the input fills and cuts irregular lines. The
-sequencer keeps the tag (m, i), frame line and beat, of the reference slot,
-and counts delayed copies of it for the units that need them:
+H+2, and a drain of 32 + K slots that ends when the last output beat has
+left. Every line has exactly L' = 16 ceil(W/32) slots: the first W/2 take the
+beats of the line (the input fills and cuts irregular lines), and the rest,
+present only when W is not a multiple of 32, carry no data. The sequencer
+keeps the tag (m, c), frame line and column, of the reference slot, and
+delayed copies of it:
 
 .. list-table::
    :header-rows: 1
 
    * - Tag
-     - Delay in slots after the reference
+     - Delay after the reference slot
      - Used by
    * - reference
      - 0
-     - input, input pyramid
+     - input pyramid
    * - slice k
-     - 2 + k (travels with the level-0 broadcast)
+     - 2 + k (carried by the level-0 broadcast)
      - slice k
    * - level
-     - LEVEL_OFFSET - 8 = 12 + K
-     - level filter, input pyramid (ĝ feed), slices (Laplacian streams)
+     - 5 + K
+     - level filter
    * - feed
-     - COLLAPSE_OFFSET - 8 = 9 + K
+     - 9 + K
      - level filter (coarse feed)
    * - collapse
-     - COLLAPSE_OFFSET = 17 + K
+     - 17 + K
      - collapse
 
-Because L is a multiple of 4, the phase of a slot (slot count modulo 4) is
-the same as the reference beat modulo 4, and the SRAM schedules below use it.
+Because L' is a multiple of 16, the class of a slot, its column modulo 16 in
+the tag of the unit that owns a macro, is the same in every line. Every
+stream of a macro uses its own classes, so no two streams ever meet in one
+slot. A stream whose words hold 8 columns uses two classes, one that holds 16
+or 32 columns uses one, and one whose words hold 4 columns uses four. A word
+is due in the slot in which its first column is used, or one slot earlier,
+so a consumer needs only one register for it.
 
 Levels 1 and 2
 ~~~~~~~~~~~~~~
 
 Row r of G(D_k)^1 is produced during line 2r + 2, row q of G(D_k)^2 during
-line 4q + 6 and row s of G(D_k)^3 during line 8s + 14, each at the same pace
-as its input row. The Laplacians run on the level tag:
+line 4q + 6 and row s of G(D_k)^3 during line 8s + 14, each at the pace of
+its input row. In the frame of slice k, the Laplacians run in fixed lines:
 
 .. list-table::
    :header-rows: 1
 
-   * - Level line m
+   * - Line m
      - Work
      - Rate
-   * - odd, m = 2Q + 9
-     - LD^1 row Q, then g^1 row Q
+   * - odd, 9 <= m <= H+1
+     - LD^1 row Q = (m - 9)/2, then g^1 row Q in the level filter
      - one level-1 column per slot
-   * - m = 4P + 20
-     - LD^2 row P, then g^2 row P
+   * - m = 4P + 20 <= H - 4
+     - LD^2 row P, then g^2 row P in the level filter
      - one level-2 column per two slots
    * - other lines
      - none
      -
 
-The collapse uses g^1 row q while input lines 2q + 10 to 2q + 12 arrive, and
-row Q of g^1 uses g^2 rows that were finished at least three lines earlier.
-The lags are therefore δ_1 = 4 and δ_2 = 4. δ_2 cannot be 3: LD^2 row P
-would then have to run in line 4P + 19, where the slices are busy with LD^1,
-and its first columns would still be missing at W = 64. Rows that no output
-uses are computed anyway and are never read: LD^1 rows above H/2 - 4 and
-LD^2 rows above H/4 - 6.
+Slice k forms column c of a Laplacian row in its slot c + 10 and delays the
+result by K - 1 - k slots, so that every slice presents it 13 + K slots after
+the reference slot of (m, c). The collapse uses g^1 row q while input lines
+2q + 10 to 2q + 12 arrive, and row Q of g^1 uses g^2 rows that were finished
+at least three lines earlier. The lags are therefore δ_1 = 4 and δ_2 = 4.
+δ_2 cannot be 3: LD^2 row P would then have to run in line 4P + 19, where the
+slices are busy with LD^1. The rows above H/2 - 4 at level 1 and H/4 - 6 at
+level 2 feed no output and are not computed.
 
 Memories
 ~~~~~~~~
 
 All words below are for W = 512 and K = 10, and port use is in accesses per
-slot in the busiest line. Values are packed from bit 0 upwards in
-two's complement, value e of a word at bits [n e +: n] for an n-bit field.
-Sources that share a phase take turns. Where a line ends in a partial word
-(L not a multiple of 8), the source that loses its turn waits one span of
-four slots, which every requester allows for.
+slot in the busiest line type. Values are packed from bit 0 upwards in two's
+complement, value e of a word at bits [n e +: n] for n-bit values, and a
+reduce state of one column holds A in its low 17 bits and E above it.
 
-Slice macro A (fakeram_256x128):
+Slice macro A (fakeram_256x128), classes in the slice's own tag:
 
 .. list-table::
    :header-rows: 1
 
    * - Words
      - Contents
-     - Phase
+     - Classes
      - Port use
    * - 0 to 63
-     - level-0 reduce, A (17 bits) and E (13 bits) of columns 4w to 4w+3
-     - 0 read, 1 write
+     - level-0 reduce, A and E of columns 4w to 4w+3, 30 bits each
+     - read 1, 5, 9, 13; write 3, 7, 11, 15
      - 0.50 in even lines
    * - 64 to 95
-     - level-0 reduce, O of columns 8w to 8w+7 (13 bits)
-     - 2
+     - level-0 reduce, O of columns 8w to 8w+7, 13 bits each
+     - read 4, 12 (even lines); write 6, 14 (odd lines)
      - 0.125
-   * - 96 to 111
-     - reduce 1 to 2, O of level-2 columns 8w to 8w+7
-     - 2
-     - 0.0625
-   * - 112 to 127
-     - reduce 2 to 3, A and E of level-3 columns 4w to 4w+3
-     - 3
-     - 0.125 in lines 8s + 14
-   * - 128 to 135
-     - reduce 2 to 3, O of level-3 columns 8w to 8w+7
-     - 3
-     - 0.03
-   * - 136 to 255
+   * - 96 to 127
+     - reduce 2 to 3, A and E of level-3 columns 2w and 2w+1 in bits 59:0, O in
+       bits 85:60
+     - read 0, 8; write 2, 10
+     - 0.125 in lines 4q + 6
+   * - 128 to 255
      - unused
      -
      -
 
-Macro A holds 136 words (53%) and is at most 84% busy (lines 8s + 14).
+Macro A holds 128 words (50%) and is at most 75% busy. The reduce 2 to 3
+writes its word from a write-back register, because its read and write
+classes lie four slots apart.
 
 Slice macro B (fakeram_256x128):
 
@@ -577,98 +587,97 @@ Slice macro B (fakeram_256x128):
 
    * - Words
      - Contents
-     - Phase
+     - Classes
      - Port use
    * - 0 to 127
      - G(D_k)^1 rows, 4-row ring, row r at 32 (r mod 4), 8 columns a word
-     - 0 write, 1 and 3 read
-     - write 0.125, expand 0.125, LD^1 0.125
+     - write 0, 8; expand read 6, 14; LD^1 read 7, 15
+     - 0.125 each
    * - 128 to 191
      - G(D_k)^2 rows, 4-row ring, row q at 128 + 16 (q mod 4)
-     - 0 write, 3 read
-     - write 0.0625, LD^1 0.125, LD^2 0.0625
+     - write 13; LD^1 reads 3 (row a) and 5 (row b); LD^2 read 7
+     - 0.0625 each
    * - 192 to 207
      - G(D_k)^3 rows, 2-row ring, row s at 192 + 8 (s mod 2)
-     - 1 write, 3 read
-     - write 0.03, LD^2 0.0625
-   * - 208 to 239
+     - write 1; LD^2 reads 3 (row a) and 15 (row b, 5 for word 0)
+     - 0.03 each
+   * - 208 to 223
+     - reduce 1 to 2, O of level-2 columns 8w to 8w+7
+     - read 9; write 11
+     - 0.0625
+   * - 224 to 255
      - reduce 1 to 2, A and E of level-2 columns 4w to 4w+3
-     - 2 read and write
+     - read 2, 10; write 4, 12
      - 0.25 in lines 4q + 6
-   * - 240 to 255
-     - unused
-     -
-     -
 
-Macro B holds 240 words (94%) and is at most 59% busy. The level-0 expand
+Macro B holds all 256 words and is at most 60% busy. The level-0 expand
 reads G(D_k)^1 row p during lines 2p + 3 and 2p + 4, and the ring keeps a row
 until line 2r + 10, after LD^1 has read it. The G(D_k)^2 ring keeps row q
 until LD^2 row q in line 4q + 20, the G(D_k)^3 ring keeps row s until LD^2
 row 2s + 1 in line 8s + 24.
 
-Input macros S0, S1 and S2 (fakeram_256x64):
+Input macros S0, S1 and S2 (fakeram_256x64), classes in the reference tag:
 
 .. list-table::
    :header-rows: 1
 
    * - Macro, words
      - Contents
-     - Phase
+     - Classes
      - Port use
    * - S0 to S2, 0 to 103
-     - delayed l, a delay line of 3L + 12 beats, 8 beats (192 bits) a word
+     - delayed l, a delay line of 3 L' + 6 slots, 8 beats (192 bits) a word
        spread over the three macros at one address
-     - 2 (read and write in alternate spans)
+     - write 1, 9; read 3, 11
      - 0.25
-   * - S0, 104 to 167
+   * - S0, 128 to 191
      - reduce of l, A (16 bits) and B (15 bits) of columns 4w and 4w+1
-     - 0 read, 1 write
+     - read 0, 4, 8, 12; write 2, 6, 10, 14
      - 0.50
-   * - S1, 104 to 167
+   * - S1, 128 to 191
      - reduce of l, A and B of columns 4w+2 and 4w+3
-     - 0 read, 1 write
+     - read 2, 6, 10, 14; write 0, 4, 8, 12
      - 0.50
-   * - S0, 168 to 231
+   * - S0, 192 to 255
      - ĝ^1 rows with r mod 4 = 0 and 1, 8 bytes a word
-     - 3
+     - write 7, 15; feed read 5, 13
      - 0.125
-   * - S1, 168 to 231
+   * - S1, 192 to 255
      - ĝ^1 rows with r mod 4 = 2 and 3
-     - 3
+     - write 7, 15; feed read 5, 13
      - 0.125
-   * - S2, 104 to 167
+   * - S2, 128 to 191
      - reduce of G^1, A and B of level-2 columns 2w and 2w+1
-     - 0 read, 1 write
+     - read 0, 4, 8, 12; write 2, 6, 10, 14
      - 0.50 in even lines
-   * - S2, 168 to 231
-     - ĝ^2 rows, 4-row ring, row q at 168 + 16 (q mod 4)
-     - 3
+   * - S2, 192 to 255
+     - ĝ^2 rows, 4-row ring, row q at 192 + 16 (q mod 4)
+     - write 7; feed read 5
      - 0.0625
-   * - each, 232 to 255
-     - unused
-     -
-     -
 
-Each of S0 to S2 holds 232 words (91%) and is at most 88% busy. A ĝ byte is
-min(255, (G + 8) >> 4), and ĝ is 16 times the byte.
+Each of S0 to S2 uses 232 words (91%) and is at most 88% busy. A ĝ byte is
+min(255, (G + 8) >> 4), and ĝ is 16 times the byte. The input's reduces keep
+the pair A and B = z(2y) + 4 z(2y+1) in 31 bits, because their last rows are
+never used and need no mirror.
 
-Level filter macro S3 (fakeram_256x64), planned as follows:
+Level filter macro S3 (fakeram_256x64), classes in the level tag:
 
 .. list-table::
    :header-rows: 1
 
    * - Words
      - Contents
-     - Phase
+     - Classes
      - Port use
    * - 0 to 127
      - g^1 rows, 2-row ring, row q at 64 (q mod 2), 4 values of 14 bits a
        word
-     - 0 and 1 read (upper and lower row), 2 write
+     - upper row read 3, 7, 11, 15; lower row read 0, 4, 8, 12; write 1, 5,
+       9, 13
      - read 0.50, write 0.25
    * - 128 to 191
-     - g^2 rows, 2-row ring, row p at 128 + 32 (p mod 2)
-     - 2 write, 3 read
+     - g^2 rows, 2-row ring, row p at 128 + 32 (p mod 2), 4 values a word
+     - upper row read 2, 10; lower row read 6, 14; write 5, 13
      - write 0.125, read 0.25
    * - 192 to 255
      - unused
@@ -709,6 +718,10 @@ changes only at the end of a slot. Its parameter is REMAP_LEVELS (K).
      - in
      - 1 each
      - to the S3 wrapper and to the SE pin of every clock gate
+   * - frame_width
+     - in
+     - 10
+     - active W, stable during a frame
    * - level_values
      - in
      - 12 K
@@ -738,9 +751,11 @@ changes only at the end of a slot. Its parameter is REMAP_LEVELS (K).
      - 14 each
      - g^1 for the feed tag of 8 slots earlier
 
-For a level tag (m, c) with c < L, m odd and m >= 9, Q = (m - 9)/2,
+Columns c from W/2 to L' - 1 are padding: the data ports are undefined there
+and the collapse ignores the coarse ports. For a level tag (m, c) with
+c < W/2, m odd and 9 <= m <= H + 1, Q = (m - 9)/2,
 pyramid_ghat is the byte of ĝ^1(Q, c) and slice_laplacian, 8 slots later,
-holds LD_k^1(Q, c). For m = 4P + 20, pyramid_ghat is the byte of
+holds LD_k^1(Q, c). For m = 4P + 20 <= H - 4, pyramid_ghat is the byte of
 ĝ^2(P, c >> 1) and slice_laplacian, 8 slots later, holds LD_k^2(P, c >> 1),
 so each level-2 value is given in two slots. In other slots both are
 undefined.
@@ -751,7 +766,7 @@ coarse_lower must hold g^1(p + 1, c). The collapse ignores both ports for
 m < 11 and coarse_lower when m - 11 is even. Rows of g^2 above the top of the
 frame are zero in the level filter. The g^1 column that belongs to the
 slice_laplacian values of a slot must be written to S3 within 12 slots of
-that slot, and a g^2 column within 16, which leaves at least 5 slots of
+that slot, and a g^2 column within 16, which leaves at least 8 slots of
 margin at W = 64.
 
 The level filter selects the two streams k* and k* + 1 that the weight of ĝ
@@ -765,18 +780,19 @@ own macro serves at most three words in four slots.
 Assertions
 ~~~~~~~~~~
 
-The RTL checks with immediate assertions that no wrapper gets a request that
-collides with another in the same slot and phase, that no source asks for
-the port again before its previous request was served, that a capture never
-finds both words still waiting, and that no coarse row is read before the
-current frame has written it (rows produced are counted per frame in the
-slices and in the level filter).
+The RTL checks with immediate assertions that no macro gets two requests in
+one slot, that a read word never finds both the capture and the holding
+register still waiting, that the output buffer never overflows, and that no
+slice reads a row of G(D_k)^1, G(D_k)^2 or G(D_k)^3 that the current frame has
+not yet produced (each slice counts the rows it has stored since the frame
+began). The level filter checks its own S3 requests and the g^1 and g^2 rows
+it reads in the same way.
 
 Latency
 ~~~~~~~
 
-Output beat i of line n leaves the block 3 W/2 + 24 + K cycles after input
-beat i of line n is accepted, when the stream has no bubbles and no
-backpressure and the input buffer is empty. The first beat of a frame waits
-for three lines, and the last beat of a frame leaves 24 + K cycles after the
-last flush slot.
+Output beat 0 of line 0 leaves the block 3 W/2 + 24 + K cycles after input
+beat 0 of line 0 is accepted, when the stream has no bubbles and no
+backpressure (measured at K = 8 for W = 64 and W = 512). In a sustained
+stream the input buffer adds up to three cycles. The last beat of a frame
+leaves within the drain, 32 + K slots after the last flush slot.

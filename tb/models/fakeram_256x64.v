@@ -1,0 +1,27 @@
+// Single-port SRAM model, 256 words of 64 bits
+
+module fakeram_256x64 (
+    output reg [63:0] rd_out,
+    input      [7:0]   addr_in,
+    input              we_in,
+    input      [63:0] wd_in,
+    input              clk,
+    input              ce_in
+);
+
+    reg [63:0] memory [0:255];
+
+    // Read returns the old word, and the output is unknown after an idle cycle
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                memory[addr_in] <= wd_in;
+            end else begin
+                rd_out <= memory[addr_in];
+            end
+        end else begin
+            rd_out <= {64{1'bx}};
+        end
+    end
+
+endmodule
