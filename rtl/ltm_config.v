@@ -21,7 +21,9 @@ module ltm_config #(
 );
 
     localparam K = REMAP_LEVELS;
-    localparam BEATS = 18 + K;
+    localparam integer BEAT_TOTAL = 18 + K;
+    localparam [5:0] BEATS = BEAT_TOTAL[5:0];
+    localparam [15:0] LENGTH = BEAT_TOTAL[15:0];
 
     // Reset values: identity table and evenly spaced levels
     function [11:0] reset_level;
@@ -107,7 +109,7 @@ module ltm_config #(
         end else if (frame_start) begin
             shadow_complete <= 1'b0;
         end else if (first_beat) begin
-            length_good <= packet_data[15:0] == BEATS;
+            length_good <= packet_data[15:0] == LENGTH;
             range_good <= 1'b1;
             rising_good <= 1'b1;
             shadow_complete <= 1'b0;
@@ -119,7 +121,7 @@ module ltm_config #(
                 rising_good <= rising_good & rises;
             end
             if (packet_last) begin
-                shadow_complete <= length_good & range_good & rising_good & (level_beat_now ? rises : 1'b1) & (beat_index == BEATS - 1);
+                shadow_complete <= length_good & range_good & rising_good & (level_beat_now ? rises : 1'b1) & (beat_index == BEATS - 6'd1);
             end
         end
     end

@@ -14,6 +14,8 @@ module ltm_weight #(
     localparam K = REMAP_LEVELS;
     localparam integer TOP_LEVEL = K - 2;
     localparam [3:0] TOP_INTERVAL = TOP_LEVEL[3:0];
+    localparam integer LEVEL_TOTAL = K;
+    localparam [3:0] LEVEL_COUNT = LEVEL_TOTAL[3:0];
 
     // Stage 1: compare with every level value
     reg [K-1:0] above_1;
@@ -55,7 +57,7 @@ module ltm_weight #(
         distance_2 <= distance;
         reciprocal_2 <= level_reciprocals[clamped*16 +: 16];
         below_2 <= count == 4'd0;
-        beyond_2 <= count == K;
+        beyond_2 <= count == LEVEL_COUNT;
     end
 
     // Stage 3: two half products
