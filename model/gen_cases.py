@@ -302,7 +302,12 @@ def case_spot(count):
     events += flatten(frame_lines(luma))
     events += packet(settings(count, 128, 64, strong_curve()), count)
     events += flatten(frame_lines(luma))
-    return events, "isolated full-scale pixel on black, identity table then strong curve"
+
+    # Texture just below full scale, where the rounded guide byte saturates
+    bright = 65535 - np.random.default_rng(10).integers(0, 1200, size=(64, 128))
+    events += flatten(frame_lines(bright))
+    return events, ("isolated full-scale pixel on black, identity table then strong curve; "
+                    "then texture just below full scale with the strong curve")
 
 
 CASES = {

@@ -13,7 +13,6 @@ report=$2
 work=${3:-build/scan}
 seed=${4:-1}
 chains=8
-cell_dir=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 
 fail() {
   echo "$1"
@@ -27,7 +26,6 @@ for file in "$netlist" "$report" tb/scan/scan_shift_tb.sv; do
 done
 macro_models=$(ls tb/models/fakeram_*.v 2>/dev/null)
 [ -n "$macro_models" ] || fail "missing: macro models tb/models/fakeram_*.v"
-[ -n "${FLOW_HOME:-}" ] && [ -d "$cell_dir" ] || fail "missing: cell models in \$FLOW_HOME/platforms/asap7/verilog/stdcell"
 command -v verilator >/dev/null || fail "missing: verilator on PATH"
 
 # read the chain report, which must list every chain once and nothing else
@@ -60,19 +58,9 @@ listed=$(echo "$lengths" | awk '{ for (i = 1; i <= NF; i++) sum += $i; print sum
 echo "netlist: $flops scan flops, chain report: $listed"
 [ "$flops" -eq "$listed" ] || fail "the netlist holds $flops scan flops, the chain report lists $listed"
 
-# make the cell models for each threshold flavour
-# The kit ships RVT models only, so the LVT and SLVT ones are copies with the module names changed.
-# The UDPs are guarded by defines and are compiled once.
+# make the cell models
 models="$work/cells"
-rm -rf "$models"
-mkdir -p "$models"
-for file in "$cell_dir"/asap7sc7p5t_*_RVT_*.v; do
-  name=$(basename "$file")
-  cp "$file" "$models/$name"
-  for flavour in L SL; do
-    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$file" > "$models/${name/_RVT_/_${flavour}VT_}"
-  done
-done
+tb/scan/cell_models.sh "$models" || fail "the cell models cannot be made"
 
 # build the bench
 seconds_since() {
@@ -82,8 +70,9 @@ seconds_since() {
 mkdir -p "$work"
 echo "building the bench on $netlist in $work/obj"
 start=$(date +%s%N)
-if ! timeout 1200 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! timeout 1800 verilator --binary --timing -j "${THREADS:-4}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique --top-module scan_shift_tb -Mdir "$work/obj" \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
     "$models"/*.v $macro_models "$netlist" tb/scan/scan_shift_tb.sv > "$work/build.log" 2>&1; then
   grep -m 20 '%Error' "$work/build.log"
   fail "build failed, see $work/build.log"

@@ -71,14 +71,29 @@ module scan_shift_tb;
     return random_state;
   endfunction
 
-  function automatic bit chain_matches(int chain, int delay, bit invert);
+  function automatic bit follows(int chain, int source, int delay, bit invert);
     for (int cycle = delay; cycle < shift_cycles; cycle++) begin
-      if (response[cycle][chain] !== (stimulus[cycle - delay][chain] ^ invert)) begin
+      if (response[cycle][chain] !== (stimulus[cycle - delay][source] ^ invert)) begin
         return 1'b0;
       end
     end
     return 1'b1;
   endfunction
+
+  // name the scan input that a broken chain's output follows, if any
+  task automatic report_crossing(int chain);
+    for (int source = 0; source < CHAINS; source++) begin
+      if (source == chain) continue;
+      for (int delay = 0; delay <= shift_cycles - MIN_COMPARED; delay++) begin
+        for (int invert = 0; invert < 2; invert++) begin
+          if (follows(chain, source, delay, invert[0])) begin
+            $display("  scan_out[%0d] follows scan_in[%0d] through %0d flops instead", chain, source, delay);
+            return;
+          end
+        end
+      end
+    end
+  endtask
 
   task automatic fail(string message);
     $display("%s", message);
@@ -89,6 +104,7 @@ module scan_shift_tb;
     int longest;
     int shortest;
     real spread_pct;
+    string polarity;
 
     // read the chain lengths from the chain report
     void'($value$plusargs("seed=%d", seed));
@@ -133,7 +149,7 @@ module scan_shift_tb;
       measured_length[chain] = -1;
       for (int delay = 0; delay <= shift_cycles - MIN_COMPARED && measured_length[chain] < 0; delay++) begin
         for (int invert = 0; invert < 2; invert++) begin
-          if (chain_matches(chain, delay, invert[0])) begin
+          if (follows(chain, chain, delay, invert[0])) begin
             measured_length[chain] = delay;
             inverting[chain] = invert[0];
             break;
@@ -144,10 +160,11 @@ module scan_shift_tb;
       if (measured_length[chain] < 0) begin
         fail($sformatf("chain %0d: scan_out[%0d] follows scan_in[%0d] at no delay up to %0d cycles, listed %0d flops",
                        chain, chain, chain, shift_cycles - MIN_COMPARED, expected_length[chain]));
+        report_crossing(chain);
         continue;
       end
-      $display("chain %0d: %0d flops, %s, listed %0d",
-               chain, measured_length[chain], inverting[chain] ? "inverting" : "not inverting",
+      polarity = inverting[chain] ? "inverting" : "not inverting";
+      $display("chain %0d: %0d flops, %s, listed %0d", chain, measured_length[chain], polarity,
                expected_length[chain]);
       $display("FIGURE scan_chain_%0d %0d", chain, measured_length[chain]);
       if (measured_length[chain] != expected_length[chain]) begin
