@@ -118,7 +118,9 @@ a frame, during the zero fill of a short line, during the settle time after
 reset, and whenever output backpressure has filled its pipeline.
 
 Within a frame, with m_axis_tready held high and s_axis_tvalid held high, the
-block accepts one beat every cycle, including across line boundaries. A gap in
+block accepts one beat every cycle, including across line boundaries, when W
+is a multiple of 32. For other widths a line occupies 16 ceil(W/32) cycles,
+and s_axis_tready is low for the extra cycles once the input buffer is full. A gap in
 s_axis_tvalid or a low m_axis_tready stalls the whole pipeline for that cycle
 and changes no result.
 
