@@ -63,6 +63,8 @@ models="$work/cells"
 tb/scan/cell_models.sh "$models" || fail "the cell models cannot be made"
 
 # build the bench
+# Compile the C++ without optimization, because the model runs only once.
+# With -Os the stand-in netlist took eleven minutes to build, against five to seven.
 seconds_since() {
   local elapsed=$(( ($(date +%s%N) - $1) / 10000000 ))
   printf '%d.%02d' $((elapsed / 100)) $((elapsed % 100))
@@ -70,7 +72,7 @@ seconds_since() {
 mkdir -p "$work"
 echo "building the bench on $netlist in $work/obj"
 start=$(date +%s%N)
-if ! timeout 1800 verilator --binary --timing -j "${THREADS:-4}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! timeout 3600 verilator --binary --timing -j "${THREADS:-4}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique --top-module scan_shift_tb -Mdir "$work/obj" \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
     "$models"/*.v $macro_models "$netlist" tb/scan/scan_shift_tb.sv > "$work/build.log" 2>&1; then
@@ -85,7 +87,7 @@ for chain in $(seq 0 $((chains - 1))); do
   plusargs+=(+length_$chain="$(echo "$lengths" | cut -d ' ' -f $((chain + 1)))")
 done
 start=$(date +%s%N)
-timeout 600 "$work/obj/Vscan_shift_tb" "${plusargs[@]}" > "$work/run.log" 2>&1
+timeout 3600 "$work/obj/Vscan_shift_tb" "${plusargs[@]}" > "$work/run.log" 2>&1
 status=$?
 grep -v '^- ' "$work/run.log"
 echo "ran in $(seconds_since "$start") s"

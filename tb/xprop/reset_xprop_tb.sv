@@ -74,7 +74,6 @@ module reset_xprop_tb;
   // clock count and the start of the check
   longint cycle = 0;
   int edges_after_release = 0;
-  bit checking = 1'b0;
   longint checked_edges = 0;
 
   always @(posedge clk) begin
@@ -82,7 +81,6 @@ module reset_xprop_tb;
     if (rst_n === 1'b1) begin
       edges_after_release <= edges_after_release + 1;
       if (edges_after_release + 1 == RESET_SETTLE) begin
-        checking <= 1'b1;
         $display("cycle %0d: rising edge %0d after the release ends the settle time, control outputs checked from here",
                  cycle, RESET_SETTLE);
       end
@@ -104,13 +102,13 @@ module reset_xprop_tb;
   endtask
 
   always @(posedge clk) begin
-    if (checking || (rst_n === 1'b1 && edges_after_release + 1 >= RESET_SETTLE)) begin
+    if (rst_n === 1'b1 && edges_after_release + 1 >= RESET_SETTLE) begin
       check_control("rising");
     end
   end
 
   always @(negedge clk) begin
-    if (checking) begin
+    if (edges_after_release >= RESET_SETTLE) begin
       check_control("falling");
     end
   end
