@@ -379,6 +379,12 @@ D_k of the output row (the block keeps no r_k lines), subtracts the expand of
 G(D_k)^1 and adds its weighted Laplacian to the sum. The collapse rounds the
 sum, adds the expand of g^1 and saturates.
 
+The active set changes only at a frame start, after the drain, when the
+pipeline is empty. Every stage therefore reads γ_k, the curve table and the
+line lengths directly, and no pipeline register carries them along. Each
+slice keeps a local copy of its γ_k, and the sequencer registers W/2 and L'
+once they are derived from W.
+
 Every reduce runs while its input row arrives, in the slice that owns the
 stream: the level-0 reduce produces a G(D_k)^1 row during each even line, the
 slice reduces that row into G(D_k)^2 as it comes, and G(D_k)^2 into G(D_k)^3
@@ -435,10 +441,11 @@ the beat in the output buffer, both counted with the slots already decided.
 A unit presents an SRAM request during a slot. The wrapper registers it
 beside the macro at the end of that slot, and raises ce_in only in the next
 cycle that advances, so the macro is never enabled in a cycle that does not
-advance and every request is made exactly once. The read word is captured at
-the next clock edge, whether the pipeline advances or not, and is due in the
-third slot after the request slot, where the requester takes it from the
-wrapper's read_data.
+advance and every request is made exactly once. A reset clears the held
+request, so the first slot after a reset cannot enable the macro with a
+request from before it. The read word is captured at the next clock edge,
+whether the pipeline advances or not, and is due in the third slot after the
+request slot, where the requester takes it from the wrapper's read_data.
 
 .. list-table::
    :header-rows: 1
@@ -450,15 +457,16 @@ wrapper's read_data.
    * - s + 1
      - ce_in high, macro samples at the end of the slot
    * - s + 2 or a stalled cycle before it
-     - word captured into the capture register
+     - word captured into the head or the hold register
    * - s + 3
      - word on read_data, taken at the end of the slot
 
 Two reads in consecutive slots followed by a stall would bring the second
-word in while the first is still waiting for its slot, so each wrapper has a
-second holding register. A new word moves an untaken word from the capture
-register to the holding register, and read_data selects the older of the
-two. At most two words are ever waiting. A write lands in the macro at the
+word in while the first is still waiting for its slot, so each wrapper has
+two registers. The head register always holds the oldest waiting word and
+drives read_data directly. A word that arrives while the head still waits
+goes to the hold register, and it moves to the head when the head word is
+taken. At most two words are ever waiting. A write lands in the macro at the
 end of slot s + 1, so a word that is read in the same or a later slot sees
 it. In test mode every wrapper holds ce_in low.
 
@@ -500,6 +508,12 @@ delayed copies of it:
    * - collapse
      - 17 + K
      - collapse
+
+Every slice decodes its SRAM requests, and the edge and row controls of its
+datapath, from the incoming tag of the level-0 broadcast one slot ahead, and
+holds them in registers for their slot. This moves no access to another
+slot, so the classes below hold for the registered requests. The level
+filter decodes its look-ahead fetches from its tags in the same way.
 
 Because L' is a multiple of 16, the class of a slot, its column modulo 16 in
 the tag of the unit that owns a macro, is the same in every line. Every
@@ -781,7 +795,7 @@ Assertions
 ~~~~~~~~~~
 
 The RTL checks with immediate assertions that no macro gets two requests in
-one slot, that a read word never finds both the capture and the holding
+one slot, that a read word never finds both the head and the hold
 register still waiting, that the output buffer never overflows, and that no
 slice reads a row of G(D_k)^1, G(D_k)^2 or G(D_k)^3 that the current frame has
 not yet produced (each slice counts the rows it has stored since the frame

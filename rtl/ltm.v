@@ -1,7 +1,7 @@
 // Local Laplacian tone mapper
 
 module ltm #(
-    parameter REMAP_LEVELS = 8
+    parameter REMAP_LEVELS = 6
 ) (
     input         clk,
     input         rst_n,

@@ -74,17 +74,37 @@ module ltm_collapse (
         .shifted_column (beat_column)
     );
 
-    wire first = beat_column == 8'd0;
-    wire last = {1'b0, beat_column} == line_beats - 9'd1;
+    // Edges and the lagged row of the beat, decoded a slot ahead from the collapse tag
+    wire [15:0] ahead_lagged_row = {1'b0, collapse_line} - 16'd11;
+
+    reg first;
+    reg last;
+    reg lagged_inside;
+    reg lagged_odd;
+
+    always @(posedge pipe_clock) begin
+        first <= collapse_column == 8'd0;
+        last <= {1'b0, collapse_column} == line_beats - 9'd1;
+        lagged_inside <= ~ahead_lagged_row[15];
+        lagged_odd <= ahead_lagged_row[0];
+    end
+
+    wire [15:0] output_row = {1'b0, beat_line} - 16'd3;
+
+    // Expand of g^1: an odd lagged row adds the lower row, an even one the
+    // upper row twice, so the row select acts on the taps
     wire signed [13:0] upper_left_tap = first ? coarse_upper : upper_left;
     wire signed [13:0] upper_right_tap = last ? upper_middle : coarse_upper;
     wire signed [13:0] lower_left_tap = first ? coarse_lower : lower_left;
     wire signed [13:0] lower_right_tap = last ? lower_middle : coarse_lower;
+    wire signed [13:0] second_left_tap = lagged_odd ? lower_left_tap : upper_left_tap;
+    wire signed [13:0] second_middle_tap = lagged_odd ? lower_middle : upper_middle;
+    wire signed [13:0] second_right_tap = lagged_odd ? lower_right_tap : upper_right_tap;
 
     wire signed [16:0] upper_even;
     wire signed [16:0] upper_odd;
-    wire signed [16:0] lower_even;
-    wire signed [16:0] lower_odd;
+    wire signed [16:0] second_even;
+    wire signed [16:0] second_odd;
 
     ltm_expand #(.WIDTH(14)) u_expand_upper (
         .left     (upper_left_tap),
@@ -94,26 +114,16 @@ module ltm_collapse (
         .odd_sum  (upper_odd)
     );
 
-    ltm_expand #(.WIDTH(14)) u_expand_lower (
-        .left     (lower_left_tap),
-        .middle   (lower_middle),
-        .right    (lower_right_tap),
-        .even_sum (lower_even),
-        .odd_sum  (lower_odd)
+    ltm_expand #(.WIDTH(14)) u_expand_second (
+        .left     (second_left_tap),
+        .middle   (second_middle_tap),
+        .right    (second_right_tap),
+        .even_sum (second_even),
+        .odd_sum  (second_odd)
     );
 
-    // Lagged row of g^1: zero above the top of the frame
-    wire [15:0] output_row = {1'b0, beat_line} - 16'd3;
-    wire [15:0] lagged_row = {1'b0, beat_line} - 16'd11;
-    wire lagged_inside = ~lagged_row[15];
-    wire lagged_odd = lagged_row[0];
-
-    wire signed [17:0] upper_even_wide = {upper_even[16], upper_even};
-    wire signed [17:0] upper_odd_wide = {upper_odd[16], upper_odd};
-    wire signed [17:0] lower_even_wide = {lower_even[16], lower_even};
-    wire signed [17:0] lower_odd_wide = {lower_odd[16], lower_odd};
-    wire signed [17:0] coarse_even_total = (lagged_odd ? upper_even_wide + lower_even_wide : upper_even_wide <<< 1) + 18'sd8;
-    wire signed [17:0] coarse_odd_total = (lagged_odd ? upper_odd_wide + lower_odd_wide : upper_odd_wide <<< 1) + 18'sd8;
+    wire signed [17:0] coarse_even_total = {upper_even[16], upper_even} + {second_even[16], second_even} + 18'sd8;
+    wire signed [17:0] coarse_odd_total = {upper_odd[16], upper_odd} + {second_odd[16], second_odd} + 18'sd8;
 
     wire signed [21:0] fine_even_total = sum_even_1 + 22'sd128;
     wire signed [21:0] fine_odd_total = sum_odd_1 + 22'sd128;
@@ -157,13 +167,26 @@ module ltm_collapse (
     reg  [25:0] out_entry;
     reg         room;
 
+    // The next output beat comes from the buffer, or from the push when the
+    // buffer is empty, so m_axis_tready only enables its load
+    wire        refill_valid = (buffered != 4'd0) | push;
+    wire [25:0] refill = (buffered != 4'd0) ? buffer[head] : push_entry;
+
     wire out_free = ~out_valid | m_axis_tready;
     wire from_buffer = out_free & (buffered != 4'd0);
     wire bypass = out_free & (buffered == 4'd0) & push;
     wire to_buffer = push & ~bypass;
     wire [3:0] buffered_next = buffered + {3'b0, to_buffer} - {3'b0, from_buffer};
     wire out_valid_next = out_free ? (from_buffer | bypass) : 1'b1;
-    wire [4:0] total_next = {1'b0, buffered_next} + {4'b0, out_valid_next};
+
+    // Room for the next decision, worked out for both states of the port
+    // handshake so that m_axis_tready only selects the result
+    wire       free_from_buffer = buffered != 4'd0;
+    wire       free_bypass = (buffered == 4'd0) & push;
+    wire [3:0] free_buffered = buffered + {3'b0, push & ~free_bypass} - {3'b0, free_from_buffer};
+    wire [4:0] free_total = {1'b0, free_buffered} + {4'b0, free_from_buffer | free_bypass};
+    wire [4:0] busy_total = {1'b0, buffered} + {4'b0, push} + 5'd1;
+    wire       room_next = out_free ? free_total <= 5'd3 : busy_total <= 5'd3;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -172,20 +195,28 @@ module ltm_collapse (
             buffered <= 4'd0;
             out_valid <= 1'b0;
             room <= 1'b0;
+            out_entry[25:24] <= 2'b00;
         end else begin
             if (to_buffer) begin
-                buffer[tail] <= push_entry;
                 tail <= tail + 3'd1;
             end
             if (from_buffer) begin
-                out_entry <= buffer[head];
                 head <= head + 3'd1;
-            end else if (bypass) begin
-                out_entry <= push_entry;
+            end
+            if (out_free & refill_valid) begin
+                out_entry <= refill;
             end
             buffered <= buffered_next;
             out_valid <= out_valid_next & rst_n;
-            room <= total_next <= 5'd3;
+            room <= room_next;
+        end
+    end
+
+    // Write every pushed beat at the tail. A bypassed beat leaves the tail
+    // where it is, so its copy is overwritten by the next push.
+    always @(posedge clk) begin
+        if (push) begin
+            buffer[tail] <= push_entry;
         end
     end
 

@@ -1,7 +1,7 @@
 // Configuration registers
 
 module ltm_config #(
-    parameter REMAP_LEVELS = 8
+    parameter REMAP_LEVELS = 6
 ) (
     input                            clk,
     input                            reset,

@@ -50,25 +50,38 @@ module ltm_input (
     wire accept = s_axis_tvalid & ready;
     wire is_packet = s_axis_tuser[1];
     wire is_start = s_axis_tuser[0] & ~s_axis_tuser[1];
+    wire is_image = ~s_axis_tuser[1] & ~s_axis_tuser[0];
 
     // A held frame start begins the next frame once the drain is over
     wire release_held = (state == DONE) & frame_done & held_valid;
     wire [31:0] beat_data = release_held ? held_data : s_axis_tdata;
     wire        beat_last = release_held ? held_last : s_axis_tlast;
-    wire begin_frame = release_held | (accept & (state == IDLE) & is_start);
 
-    wire [8:0] frame_beats = begin_frame ? next_width[9:1] : beats;
-    wire [14:0] frame_lines = begin_frame ? next_height : lines;
-    wire [7:0] line_beat = begin_frame ? 8'd0 : beat;
-    wire [14:0] frame_line = begin_frame ? 15'd0 : line;
+    // Decode the counters and the state apart from the port, so that the
+    // handshake only qualifies the result. A new frame has at least 32 beats
+    // and 64 lines, so its first beat ends neither by count.
+    wire beat_at_end = {1'b0, beat} == beats - 9'd1;
+    wire line_at_end = line == lines - 15'd1;
+    wire [7:0] beat_plus = beat + 8'd1;
+    wire [14:0] line_plus = line + 15'd1;
+    wire open_idle = ready & (state == IDLE);
+    wire open_line = ready & (state == ACTIVE) & ~discarding;
+    wire open_discard = ready & (state == ACTIVE) & discarding;
+    wire open_frame = ready & (state == ACTIVE);
 
-    wire take_beat = begin_frame | (accept & (state == ACTIVE) & ~is_packet & ~is_start & ~discarding);
-    wire end_by_count = {1'b0, line_beat} == frame_beats - 9'd1;
-    wire line_over = take_beat & (beat_last | end_by_count);
-    wire frame_over = line_over & (frame_line == frame_lines - 15'd1);
+    // Port events
+    wire port_start = s_axis_tvalid & open_idle & is_start;
+    wire port_beat = s_axis_tvalid & open_line & is_image;
+    wire port_ends = s_axis_tlast | beat_at_end;
+    wire discard_end = s_axis_tvalid & open_discard & is_image & s_axis_tlast;
+    wire cut_now = s_axis_tvalid & open_frame & is_start;
+
+    wire begin_frame = release_held | port_start;
+    wire take_beat = begin_frame | port_beat;
+    wire end_by_count = ~begin_frame & beat_at_end;
+    wire frame_over = port_beat & port_ends & line_at_end;
 
     // A frame start in mid-frame completes a partial line and cuts the frame
-    wire cut_now = accept & (state == ACTIVE) & is_start;
     wire partial = (beat != 8'd0) & ~discarding;
     wire [14:0] lines_kept = partial ? line + 15'd1 : line;
     wire cut_short = lines_kept != lines;
@@ -94,25 +107,20 @@ module ltm_input (
             state <= IDLE;
             held_valid <= 1'b0;
             discarding <= 1'b0;
-            beat <= 8'd0;
-            line <= 15'd0;
         end else begin
-            if (begin_frame) begin
-                beats <= frame_beats;
-                lines <= frame_lines;
+            // Take the frame size in every idle cycle, so that the frame
+            // start on the port does not reach these enables
+            if ((state == IDLE) | release_held) begin
+                beats <= next_width[9:1];
+                lines <= next_height;
             end
-            if (take_beat) begin
-                beat <= line_over ? 8'd0 : line_beat + 8'd1;
-                line <= line_over ? frame_line + 15'd1 : frame_line;
-                discarding <= end_by_count & ~beat_last;
-            end else if (accept & (state == ACTIVE) & discarding & ~is_packet & ~is_start & s_axis_tlast) begin
+            if (begin_frame | discard_end | cut_now) begin
                 discarding <= 1'b0;
+            end else if (port_beat) begin
+                discarding <= beat_at_end & ~s_axis_tlast;
             end
             if (cut_now) begin
                 held_valid <= 1'b1;
-                held_data <= s_axis_tdata;
-                held_last <= s_axis_tlast;
-                discarding <= 1'b0;
             end else if (release_held) begin
                 held_valid <= 1'b0;
             end
@@ -123,6 +131,47 @@ module ltm_input (
             end else if ((state == DONE) & frame_done) begin
                 state <= IDLE;
             end
+        end
+    end
+
+    // Beat and line counters. Their clock gates take the port events, so
+    // that the handshake reaches one enable pin instead of every bit.
+    wire       first_last = release_held ? held_last : s_axis_tlast;
+    wire       beat_load = reset | begin_frame | port_beat;
+    wire       line_load = reset | begin_frame | (port_beat & port_ends);
+    wire [7:0] beat_value = begin_frame ? {7'd0, ~first_last} : (port_ends ? 8'd0 : beat_plus);
+    wire [14:0] line_value = begin_frame ? {14'd0, first_last} : line_plus;
+    wire       beat_clock;
+    wire       line_clock;
+
+    ltm_clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (beat_load),
+        .scan_en     (scan_en),
+        .gated_clock (beat_clock)
+    );
+
+    ltm_clock_gate u_line_gate (
+        .clk         (clk),
+        .enable      (line_load),
+        .scan_en     (scan_en),
+        .gated_clock (line_clock)
+    );
+
+    always @(posedge beat_clock) begin
+        beat <= reset ? 8'd0 : beat_value;
+    end
+
+    always @(posedge line_clock) begin
+        line <= reset ? 15'd0 : line_value;
+    end
+
+    // Track the port beat until a frame start is held, so that the handshake
+    // does not reach the enables of the held beat
+    always @(posedge clk) begin
+        if (~held_valid) begin
+            held_data <= s_axis_tdata;
+            held_last <= s_axis_tlast;
         end
     end
 
@@ -146,7 +195,6 @@ module ltm_input (
             count <= 3'd0;
         end else begin
             if (push) begin
-                queue[tail] <= {push_kind, beat_data};
                 tail <= tail + 2'd1;
             end
             if (pop) begin
@@ -163,13 +211,23 @@ module ltm_input (
     assign entry_count = count;
     assign entry_kinds = {third_entry[34:32], second_entry[34:32], head_entry[34:32]};
 
+    // Write the free entry at the tail in every cycle, so that the port
+    // handshake does not reach the entry enables. Only a push moves the tail.
+    always @(posedge clk) begin
+        if (count != 3'd4) begin
+            queue[tail] <= {push_kind, beat_data};
+        end
+    end
+
     // Ready for the next cycle, after the settle time of the reset. The port
     // pin rst_n enters directly, so that tready falls one edge after it.
+    wire room_after_push = count + 3'd1 - {2'b0, pop} <= 3'd3;
+    wire room_without_push = count - {2'b0, pop} <= 3'd3;
     wire next_done = (state == DONE) ? ~frame_done | held_valid : (frame_over | cut_now);
 
     always @(posedge clk) begin
         settled <= ~reset;
-        ready <= rst_n & ~reset & settled & ~next_done & (count_next <= 3'd3);
+        ready <= rst_n & ~reset & settled & ~next_done & (push ? room_after_push : room_without_push);
     end
 
     assign s_axis_tready = ready;

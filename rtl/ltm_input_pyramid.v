@@ -1,7 +1,7 @@
 // Input pyramid
 
 module ltm_input_pyramid #(
-    parameter REMAP_LEVELS = 8
+    parameter REMAP_LEVELS = 6
 ) (
     input                            clk,
     input                            reset,
@@ -100,19 +100,19 @@ module ltm_input_pyramid #(
         .shifted_column (stage1_column)
     );
 
-    wire        stage3_valid;
-    wire [14:0] stage3_line;
-    wire [7:0]  stage3_column;
-    wire [6:0]  stage3_class = (tag_column < 8'd3) ? class_before : class_now;
+    wire        stage2_valid;
+    wire [14:0] stage2_line;
+    wire [7:0]  stage2_column;
+    wire [6:0]  stage2_class = (tag_column < 8'd2) ? class_before : class_now;
 
-    ltm_tag_shift #(.OFFSET(3)) u_stage3_tag (
+    ltm_tag_shift #(.OFFSET(2)) u_stage2_tag (
         .valid          (tag_valid),
         .line           (tag_line),
         .column         (tag_column),
         .line_slots     (line_slots),
-        .shifted_valid  (stage3_valid),
-        .shifted_line   (stage3_line),
-        .shifted_column (stage3_column)
+        .shifted_valid  (stage2_valid),
+        .shifted_line   (stage2_line),
+        .shifted_column (stage2_column)
     );
 
     wire        stage4_valid;
@@ -130,19 +130,19 @@ module ltm_input_pyramid #(
         .shifted_column (stage4_column)
     );
 
-    wire        stage7_valid;
-    wire [14:0] stage7_line;
-    wire [7:0]  stage7_column;
-    wire [6:0]  stage7_class = (tag_column < 8'd7) ? class_before : class_now;
+    wire        stage6_valid;
+    wire [14:0] stage6_line;
+    wire [7:0]  stage6_column;
+    wire [6:0]  stage6_class = (tag_column < 8'd6) ? class_before : class_now;
 
-    ltm_tag_shift #(.OFFSET(7)) u_stage7_tag (
+    ltm_tag_shift #(.OFFSET(6)) u_stage6_tag (
         .valid          (tag_valid),
         .line           (tag_line),
         .column         (tag_column),
         .line_slots     (line_slots),
-        .shifted_valid  (stage7_valid),
-        .shifted_line   (stage7_line),
-        .shifted_column (stage7_column)
+        .shifted_valid  (stage6_valid),
+        .shifted_line   (stage6_line),
+        .shifted_column (stage6_column)
     );
 
     wire        stage8_valid;
@@ -220,11 +220,8 @@ module ltm_input_pyramid #(
         .shifted_column (fetch_column)
     );
 
-    wire [8:0] stage2_wrapped = {1'b0, tag_column} + line_slots - 9'd2;
-    wire [7:0] stage2_column = (tag_column < 8'd2) ? stage2_wrapped[7:0] : tag_column - 8'd2;
-    wire [8:0] stage6_wrapped = {1'b0, tag_column} + line_slots - 9'd6;
-    wire [7:0] stage6_column = (tag_column < 8'd6) ? stage6_wrapped[7:0] : tag_column - 8'd6;
-    wire       stage6_valid = tag_valid & ((tag_column >= 8'd6) | (tag_line != 15'd0));
+    wire [8:0] stage5_wrapped = {1'b0, tag_column} + line_slots - 9'd5;
+    wire [7:0] stage5_column = (tag_column < 8'd5) ? stage5_wrapped[7:0] : tag_column - 8'd5;
 
     // Memory macros
     wire        memory_0_request;
@@ -377,8 +374,14 @@ module ltm_input_pyramid #(
         sample_earlier <= sample_previous;
     end
 
-    wire        row_first = stage2_column == 8'd0;
-    wire        row_last = {1'b0, stage2_column} == line_beats - 9'd1;
+    reg row_first;
+    reg row_last;
+
+    always @(posedge pipe_clock) begin
+        row_first <= stage1_column == 8'd0;
+        row_last <= {1'b0, stage1_column} == line_beats - 9'd1;
+    end
+
     wire [11:0] tap_far_left = row_first ? sample[11:0] : sample_earlier[11:0];
     wire [11:0] tap_left = row_first ? sample_previous[23:12] : sample_earlier[23:12];
     wire [11:0] tap_far_right = row_last ? sample_previous[11:0] : sample[11:0];
@@ -400,11 +403,27 @@ module ltm_input_pyramid #(
     end
 
     // Reduce of l: running sums A and B, columns 4j and 4j+1 on S0, 4j+2 and 4j+3 on S1
-    wire level0_first = stage3_class[0];
-    wire level0_second = stage3_class[1];
-    wire level0_even = ~stage3_line[0];
-    wire level0_on_s1 = stage3_column[1];
-    wire level0_slot = stage3_valid & ({1'b0, stage3_column} < line_beats);
+    // Row kinds, decoded a slot ahead. The field select has a second copy
+    // for the write-back, to halve its load.
+    reg level0_first;
+    reg level0_second;
+    reg level0_even;
+    reg level0_line_one;
+    reg level0_on_s1;
+    reg level0_slot;
+    reg state_field;
+    reg state_write_field;
+
+    always @(posedge pipe_clock) begin
+        level0_slot <= stage2_valid & ({1'b0, stage2_column} < line_beats);
+        level0_first <= stage2_class[0];
+        level0_second <= stage2_class[1];
+        level0_even <= ~stage2_line[0];
+        level0_line_one <= stage2_line == 15'd1;
+        level0_on_s1 <= stage2_column[1];
+        state_field <= stage2_column[0];
+        state_write_field <= stage2_column[0];
+    end
 
     reg  [63:0] state_0_word;
     reg  [63:0] state_1_word;
@@ -417,8 +436,7 @@ module ltm_input_pyramid #(
     wire [63:0] state_0_current = state_0_asked_3 ? memory_0_word : state_0_word;
     wire [63:0] state_1_current = state_1_asked_3 ? memory_1_word : state_1_word;
     wire [63:0] state_current = level0_on_s1 ? state_1_current : state_0_current;
-    wire        state_field = stage3_column[0];
-    wire [30:0] state_pair = state_current[31*state_field +: 31];
+    wire [30:0] state_pair = state_field ? state_current[61:31] : state_current[30:0];
     wire [15:0] partial_a = state_pair[15:0];
     wire [14:0] partial_b = state_pair[30:16];
 
@@ -426,14 +444,18 @@ module ltm_input_pyramid #(
     wire [16:0] level0_sum = {1'b0, partial_a} + (level0_second ? level0_wide <<< 1 : level0_wide) + 17'd8;
     wire [16:0] level0_six = (level0_wide <<< 2) + (level0_wide <<< 1);
     wire [16:0] level0_four = level0_wide <<< 2;
-    wire [16:0] new_a = level0_first ? level0_six : (level0_even ? {2'b0, partial_b} + level0_six : (stage3_line == 15'd1 ? {1'b0, partial_a} + (level0_wide <<< 3) : {1'b0, partial_a} + level0_four));
+    wire [16:0] new_a = level0_first ? level0_six : (level0_even ? {2'b0, partial_b} + level0_six : (level0_line_one ? {1'b0, partial_a} + (level0_wide <<< 3) : {1'b0, partial_a} + level0_four));
     wire [16:0] new_b = level0_first ? level0_wide : (level0_even ? level0_wide : {2'b0, partial_b} + level0_four);
 
     reg [63:0] state_built;
 
     always @(*) begin
         state_built = state_current;
-        state_built[31*state_field +: 31] = {new_b[14:0], new_a[15:0]};
+        if (state_write_field) begin
+            state_built[61:31] = {new_b[14:0], new_a[15:0]};
+        end else begin
+            state_built[30:0] = {new_b[14:0], new_a[15:0]};
+        end
     end
 
     always @(posedge pipe_clock) begin
@@ -464,7 +486,7 @@ module ltm_input_pyramid #(
 
     // Rounded G^1 bytes, delayed by four slots for their write class
     wire [12:0] middle_rounded = {1'b0, middle_sample} + 13'd8;
-    wire [7:0]  middle_byte = middle_rounded[12] ? 8'd235 : middle_rounded[11:4];
+    wire [7:0]  middle_byte = middle_rounded[12] ? 8'd255 : middle_rounded[11:4];
     reg  [7:0]  middle_byte_1;
     reg  [7:0]  middle_byte_2;
     reg  [7:0]  middle_byte_3;
@@ -503,8 +525,14 @@ module ltm_input_pyramid #(
     end
 
     wire [8:0]  half_beats = {1'b0, line_beats[8:1]};
-    wire        middle_first = stage6_column == 8'd0;
-    wire        middle_last = {2'b0, stage6_column[7:1]} == half_beats - 9'd1;
+    reg middle_first;
+    reg middle_last;
+
+    always @(posedge pipe_clock) begin
+        middle_first <= stage5_column == 8'd0;
+        middle_last <= {2'b0, stage5_column[7:1]} == half_beats - 9'd1;
+    end
+
     wire [11:0] middle_tap0 = middle_first ? middle_sample : middle_history_4;
     wire [11:0] middle_tap1 = middle_first ? middle_history_1 : middle_history_3;
     wire [11:0] middle_tap4 = middle_last ? middle_history_2 : middle_sample;
@@ -526,19 +554,34 @@ module ltm_input_pyramid #(
     end
 
     // Reduce of G^1: running sums on S2, level-2 columns 2j and 2j+1 in word j
-    wire [14:0] level1_row_line = stage7_line - 15'd2;
-    wire level1_line = stage7_valid & ~stage7_line[0] & ~stage7_class[0] & ~stage7_column[0] & ({1'b0, stage7_column} < line_beats);
-    wire level1_first = stage7_class[1];
-    wire level1_second = stage7_line == 15'd6;
-    wire level1_even = ~level1_row_line[1];
-    wire level1_field = stage7_column[1];
+    // Row kinds, decoded a slot ahead, with a second copy of the field
+    // select for the write-back
+    wire [14:0] ahead_row_line = stage6_line - 15'd2;
+
+    reg level1_line;
+    reg level1_first;
+    reg level1_second;
+    reg level1_even;
+    reg level1_line_four;
+    reg level1_field;
+    reg level1_write_field;
+
+    always @(posedge pipe_clock) begin
+        level1_line <= stage6_valid & ~stage6_line[0] & ~stage6_class[0] & ~stage6_column[0] & ({1'b0, stage6_column} < line_beats);
+        level1_first <= stage6_class[1];
+        level1_second <= stage6_line == 15'd6;
+        level1_even <= ~ahead_row_line[1];
+        level1_line_four <= stage6_line == 15'd4;
+        level1_field <= stage6_column[1];
+        level1_write_field <= stage6_column[1];
+    end
 
     reg  [63:0] wide_word;
     reg         wide_asked_1;
     reg         wide_asked_2;
     reg         wide_asked_3;
     wire [63:0] wide_current = wide_asked_3 ? memory_2_word : wide_word;
-    wire [30:0] wide_pair = wide_current[31*level1_field +: 31];
+    wire [30:0] wide_pair = level1_field ? wide_current[61:31] : wide_current[30:0];
     wire [15:0] wide_a = wide_pair[15:0];
     wire [14:0] wide_b = wide_pair[30:16];
 
@@ -546,14 +589,18 @@ module ltm_input_pyramid #(
     wire [16:0] level1_sum = {1'b0, wide_a} + (level1_second ? level1_wide <<< 1 : level1_wide) + 17'd8;
     wire [16:0] level1_six = (level1_wide <<< 2) + (level1_wide <<< 1);
     wire [16:0] level1_four = level1_wide <<< 2;
-    wire [16:0] wide_new_a = level1_first ? level1_six : (level1_even ? {2'b0, wide_b} + level1_six : (stage7_line == 15'd4 ? {1'b0, wide_a} + (level1_wide <<< 3) : {1'b0, wide_a} + level1_four));
+    wire [16:0] wide_new_a = level1_first ? level1_six : (level1_even ? {2'b0, wide_b} + level1_six : (level1_line_four ? {1'b0, wide_a} + (level1_wide <<< 3) : {1'b0, wide_a} + level1_four));
     wire [16:0] wide_new_b = level1_first ? level1_wide : (level1_even ? level1_wide : {2'b0, wide_b} + level1_four);
 
     reg [63:0] wide_built;
 
     always @(*) begin
         wide_built = wide_current;
-        wide_built[31*level1_field +: 31] = {wide_new_b[14:0], wide_new_a[15:0]};
+        if (level1_write_field) begin
+            wide_built[61:31] = {wide_new_b[14:0], wide_new_a[15:0]};
+        end else begin
+            wide_built[30:0] = {wide_new_b[14:0], wide_new_a[15:0]};
+        end
     end
 
     always @(posedge pipe_clock) begin
@@ -577,7 +624,7 @@ module ltm_input_pyramid #(
     end
 
     wire [12:0] wide_rounded = {1'b0, wide_sample} + 13'd8;
-    wire [7:0]  wide_byte = wide_rounded[12] ? 8'd235 : wide_rounded[11:4];
+    wire [7:0]  wide_byte = wide_rounded[12] ? 8'd255 : wide_rounded[11:4];
     reg  [55:0] wide_store_bytes;
 
     always @(posedge pipe_clock) begin

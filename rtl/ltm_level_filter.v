@@ -1,7 +1,7 @@
 // Level filter
 
 module ltm_level_filter #(
-    parameter REMAP_LEVELS = 8
+    parameter REMAP_LEVELS = 6
 ) (
     input                            clk,
     input                            reset,
@@ -247,40 +247,35 @@ module ltm_level_filter #(
     wire       row_end = late_write ? late_end_delay[1] : word_end;
     wire [7:0] write_address = late_write ? late_address_delay[15:8] : word_address;
 
-    // Register both tags once before looking ahead from them
-    reg        level_valid_1;
-    reg [14:0] level_line_1;
-    reg        feed_valid_1;
-    reg [14:0] feed_line_1;
-    reg [7:0]  feed_column_1;
+    // Fetch the level-2 words of the lagged rows. The upper word is asked
+    // for two slots after its level tag, the lower word two slots before
+    // its own, so the lower request looks four columns ahead. It is decoded
+    // from the level tag and registered, a slot before the request.
+    wire [8:0]  coarse_ahead_column = {1'b0, level_column} + 9'd4;
+    wire        coarse_ahead_wraps = coarse_ahead_column > {1'b0, last_column};
+    wire [7:0]  coarse_ahead_wrapped = coarse_ahead_column[7:0] - last_column - 8'd1;
+    wire [7:0]  coarse_ahead_next = coarse_ahead_wraps ? coarse_ahead_wrapped : coarse_ahead_column[7:0];
+    wire [14:0] coarse_ahead_line = coarse_ahead_wraps ? level_line + 15'd1 : level_line;
+    wire        coarse_ahead_two_rows = coarse_ahead_line[0] & coarse_ahead_line[1] & (coarse_ahead_line >= 15'd25);
+    wire        coarse_ahead_fetch = level_valid & coarse_ahead_two_rows & (coarse_ahead_next[2:0] == 3'd0) & (coarse_ahead_next <= last_beat);
+
+    reg        fetch_lower_coarse;
+    reg [7:0]  coarse_next_column;
+    reg [14:0] coarse_next_line;
 
     always @(posedge control_clock) begin
         if (reset) begin
-            level_valid_1 <= 1'b0;
-            feed_valid_1 <= 1'b0;
+            fetch_lower_coarse <= 1'b0;
         end else begin
-            level_valid_1 <= level_valid;
-            feed_valid_1 <= feed_valid;
+            fetch_lower_coarse <= coarse_ahead_fetch;
         end
     end
 
     always @(posedge pipe_clock) begin
-        level_line_1 <= level_line;
-        feed_line_1 <= feed_line;
-        feed_column_1 <= feed_column;
+        coarse_next_column <= coarse_ahead_next;
+        coarse_next_line <= coarse_ahead_line;
     end
 
-    // Fetch the level-2 words of the lagged rows. The upper word is asked
-    // for two slots after its level tag, the lower word two slots before
-    // its own, so the lower request looks four columns ahead of the
-    // registered tag and goes to the request register from there.
-    wire [8:0]  coarse_ahead_column = {1'b0, column_delay[7:0]} + 9'd4;
-    wire        coarse_ahead_wraps = coarse_ahead_column > {1'b0, last_column};
-    wire [7:0]  coarse_ahead_wrapped = coarse_ahead_column[7:0] - last_column - 8'd1;
-    wire [7:0]  coarse_next_column = coarse_ahead_wraps ? coarse_ahead_wrapped : coarse_ahead_column[7:0];
-    wire [14:0] coarse_next_line = coarse_ahead_wraps ? level_line_1 + 15'd1 : level_line_1;
-    wire        coarse_next_two_rows = coarse_next_line[0] & coarse_next_line[1] & (coarse_next_line >= 15'd25);
-    wire        fetch_lower_coarse = level_valid_1 & coarse_next_two_rows & (coarse_next_column[2:0] == 3'd0) & (coarse_next_column <= last_beat);
     wire [7:0]  lower_coarse_address = {2'b10, ~coarse_next_line[2], coarse_next_column[7:3]};
     wire        upper_coarse_now = level_coarse & (level_column[2:0] == 3'd0);
     wire [7:0]  upper_coarse_now_address = {2'b10, level_line[2], level_column[7:3]};
@@ -309,13 +304,31 @@ module ltm_level_filter #(
     wire        feed_lower = feed_valid & feed_beat & (feed_line >= 15'd12) & ~feed_line[0];
     wire        feed_word_start = feed_column[1:0] == 2'd0;
 
-    wire [8:0]  feed_ahead_column = {1'b0, feed_column_1} + 9'd2;
+    wire [8:0]  feed_ahead_column = {1'b0, feed_column} + 9'd2;
     wire        feed_wraps = feed_ahead_column > {1'b0, last_column};
     wire [7:0]  feed_ahead_wrapped = feed_ahead_column[7:0] - last_column - 8'd1;
-    wire [7:0]  feed_next_column = feed_wraps ? feed_ahead_wrapped : feed_ahead_column[7:0];
-    wire [14:0] feed_next_line = feed_wraps ? feed_line_1 + 15'd1 : feed_line_1;
+    wire [7:0]  feed_ahead_next = feed_wraps ? feed_ahead_wrapped : feed_ahead_column[7:0];
+    wire [14:0] feed_ahead_line = feed_wraps ? feed_line + 15'd1 : feed_line;
+    wire        feed_ahead_fetch = feed_valid & (feed_ahead_line >= 15'd12) & ~feed_ahead_line[0] & (feed_ahead_next[1:0] == 2'd0) & (feed_ahead_next <= last_beat);
+
+    reg        fetch_lower_feed;
+    reg [7:0]  feed_next_column;
+    reg [14:0] feed_next_line;
+
+    always @(posedge control_clock) begin
+        if (reset) begin
+            fetch_lower_feed <= 1'b0;
+        end else begin
+            fetch_lower_feed <= feed_ahead_fetch;
+        end
+    end
+
+    always @(posedge pipe_clock) begin
+        feed_next_column <= feed_ahead_next;
+        feed_next_line <= feed_ahead_line;
+    end
+
     wire [14:0] feed_next_offset = feed_next_line - 15'd11;
-    wire        fetch_lower_feed = feed_valid_1 & (feed_next_line >= 15'd12) & ~feed_next_line[0] & (feed_next_column[1:0] == 2'd0) & (feed_next_column <= last_beat);
     wire [7:0]  lower_feed_address = {1'b0, ~feed_next_offset[1], feed_next_column[7:2]};
 
     reg [1:0]  fetch_upper_feed_delay;

@@ -1,7 +1,7 @@
 // Level filter stream select and blend
 
 module ltm_lf_blend #(
-    parameter REMAP_LEVELS = 8
+    parameter REMAP_LEVELS = 6
 ) (
     input                        clk,
     input                        advance,

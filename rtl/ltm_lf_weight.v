@@ -1,7 +1,7 @@
 // Level filter weight pair
 
 module ltm_lf_weight #(
-    parameter REMAP_LEVELS = 8
+    parameter REMAP_LEVELS = 6
 ) (
     input                            clk,
     input                            advance,

@@ -1,7 +1,7 @@
 // Line sequencer
 
 module ltm_sequencer #(
-    parameter REMAP_LEVELS = 8,
+    parameter REMAP_LEVELS = 6,
     parameter UNITS = 13
 ) (
     input              clk,
@@ -64,9 +64,19 @@ module ltm_sequencer #(
 
     wire reset = reset_fanout[0];
 
-    // Line lengths: W/2 beats in 16-slot groups
-    wire [8:0] beats = frame_width[9:1];
-    wire [4:0] groups = frame_width[9:5] + {4'd0, frame_width[4:0] != 5'd0};
+    // Line lengths: W/2 beats in 16-slot groups. W is a multiple of 8 and
+    // changes only at a frame start, two cycles before the first decision
+    // that uses it. The constant low bits are left out of the registers, so
+    // that every user sees them.
+    reg [6:0] beat_quads;
+    reg [4:0] groups;
+
+    always @(posedge clk) begin
+        beat_quads <= frame_width[9:3];
+        groups <= frame_width[9:5] + {4'd0, frame_width[4:3] != 2'd0};
+    end
+
+    wire [8:0] beats = {beat_quads, 2'b00};
     wire [8:0] slots = {groups, 4'd0};
 
     assign line_beats = beats;

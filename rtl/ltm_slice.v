@@ -1,7 +1,7 @@
 // Remap slice
 
 module ltm_slice #(
-    parameter REMAP_LEVELS = 8,
+    parameter REMAP_LEVELS = 6,
     parameter INDEX = 0
 ) (
     input                clk,
@@ -78,29 +78,32 @@ module ltm_slice #(
     assign interval_out = interval;
     assign blend_out = blend;
 
-    // Row classes of the current and the previous line
+    // Row classes of the current and the previous line, the current one
+    // decoded from the incoming tag
     wire line_end = {1'b0, tag_column} == line_slots - 9'd1;
-    wire signed [16:0] rows_left = $signed({2'b0, frame_height}) - $signed({2'b0, tag_line});
+    wire signed [16:0] rows_left = $signed({2'b0, frame_height}) - $signed({2'b0, tag_line_in});
 
-    wire [13:0] class_now;
+    wire [13:0] class_in;
+    reg  [13:0] class_now;
     reg  [13:0] class_before;
 
-    assign class_now[0] = tag_line == 15'd0;
-    assign class_now[1] = tag_line == 15'd2;
-    assign class_now[2] = tag_line == 15'd6;
-    assign class_now[3] = tag_line == 15'd14;
-    assign class_now[4] = rows_left >= 17'sd2;
-    assign class_now[5] = rows_left >= 17'sd1;
-    assign class_now[6] = rows_left == 17'sd0;
-    assign class_now[7] = rows_left >= 17'sd0;
-    assign class_now[8] = rows_left >= -17'sd1;
-    assign class_now[9] = rows_left >= -17'sd2;
-    assign class_now[10] = rows_left >= 17'sd4;
-    assign class_now[11] = tag_line >= 15'd9;
-    assign class_now[12] = tag_line >= 15'd20;
-    assign class_now[13] = tag_line >= 15'd3;
+    assign class_in[0] = tag_line_in == 15'd0;
+    assign class_in[1] = tag_line_in == 15'd2;
+    assign class_in[2] = tag_line_in == 15'd6;
+    assign class_in[3] = tag_line_in == 15'd14;
+    assign class_in[4] = rows_left >= 17'sd2;
+    assign class_in[5] = rows_left >= 17'sd1;
+    assign class_in[6] = rows_left == 17'sd0;
+    assign class_in[7] = rows_left >= 17'sd0;
+    assign class_in[8] = rows_left >= -17'sd1;
+    assign class_in[9] = rows_left >= -17'sd2;
+    assign class_in[10] = rows_left >= 17'sd4;
+    assign class_in[11] = tag_line_in >= 15'd9;
+    assign class_in[12] = tag_line_in >= 15'd20;
+    assign class_in[13] = tag_line_in >= 15'd3;
 
     always @(posedge pipe_clock) begin
+        class_now <= class_in;
         if (line_end) begin
             class_before <= class_now;
         end
@@ -146,11 +149,10 @@ module ltm_slice #(
         .read_data    (memory_b_word)
     );
 
-    // Stage tags
+    // Stage tags. Some outputs serve only the checks at the end.
     wire        stage3_valid;
     wire [14:0] stage3_line;
     wire [7:0]  stage3_column;
-    wire [13:0] stage3_class = (tag_column < 8'd3) ? class_before : class_now;
 
     ltm_tag_shift #(.OFFSET(3)) u_stage3_tag (
         .valid          (tag_valid),
@@ -162,25 +164,9 @@ module ltm_slice #(
         .shifted_column (stage3_column)
     );
 
-    wire        stage4_valid;
-    wire [14:0] stage4_line;
-    wire [7:0]  stage4_column;
-    wire [13:0] stage4_class = (tag_column < 8'd4) ? class_before : class_now;
-
-    ltm_tag_shift #(.OFFSET(4)) u_stage4_tag (
-        .valid          (tag_valid),
-        .line           (tag_line),
-        .column         (tag_column),
-        .line_slots     (line_slots),
-        .shifted_valid  (stage4_valid),
-        .shifted_line   (stage4_line),
-        .shifted_column (stage4_column)
-    );
-
     wire        stage5_valid;
     wire [14:0] stage5_line;
     wire [7:0]  stage5_column;
-    wire [13:0] stage5_class = (tag_column < 8'd5) ? class_before : class_now;
 
     ltm_tag_shift #(.OFFSET(5)) u_stage5_tag (
         .valid          (tag_valid),
@@ -195,7 +181,6 @@ module ltm_slice #(
     wire        stage6_valid;
     wire [14:0] stage6_line;
     wire [7:0]  stage6_column;
-    wire [13:0] stage6_class = (tag_column < 8'd6) ? class_before : class_now;
 
     ltm_tag_shift #(.OFFSET(6)) u_stage6_tag (
         .valid          (tag_valid),
@@ -255,7 +240,6 @@ module ltm_slice #(
     wire        stage10_valid;
     wire [14:0] stage10_line;
     wire [7:0]  stage10_column;
-    wire [13:0] stage10_class = (tag_column < 8'd10) ? class_before : class_now;
 
     ltm_tag_shift #(.OFFSET(10)) u_stage10_tag (
         .valid          (tag_valid),
@@ -266,9 +250,6 @@ module ltm_slice #(
         .shifted_line   (stage10_line),
         .shifted_column (stage10_column)
     );
-
-    wire [8:0]  stage11_wrapped = {1'b0, tag_column} + line_slots - 9'd11;
-    wire [7:0]  stage11_column = (tag_column < 8'd11) ? stage11_wrapped[7:0] : tag_column - 8'd11;
 
     wire        stage12_valid;
     wire [14:0] stage12_line;
@@ -303,23 +284,8 @@ module ltm_slice #(
     wire [8:0]  stage14_wrapped = {1'b0, tag_column} + line_slots - 9'd14;
     wire [7:0]  stage14_column = (tag_column < 8'd14) ? stage14_wrapped[7:0] : tag_column - 8'd14;
 
-    wire        stage16_valid;
-    wire [14:0] stage16_line;
-    wire [7:0]  stage16_column;
-    wire [13:0] stage16_class = (tag_column < 8'd16) ? class_before : class_now;
-
-    ltm_tag_shift #(.OFFSET(16)) u_stage16_tag (
-        .valid          (tag_valid),
-        .line           (tag_line),
-        .column         (tag_column),
-        .line_slots     (line_slots),
-        .shifted_valid  (stage16_valid),
-        .shifted_line   (stage16_line),
-        .shifted_column (stage16_column)
-    );
-
-    wire [8:0]  stage18_wrapped = {1'b0, tag_column} + line_slots - 9'd18;
-    wire [7:0]  stage18_column = (tag_column < 8'd18) ? stage18_wrapped[7:0] : tag_column - 8'd18;
+    wire [8:0]  stage17_wrapped = {1'b0, tag_column} + line_slots - 9'd17;
+    wire [7:0]  stage17_column = (tag_column < 8'd17) ? stage17_wrapped[7:0] : tag_column - 8'd17;
 
     wire        stage19_valid;
     wire [14:0] stage19_line;
@@ -365,40 +331,9 @@ module ltm_slice #(
         .shifted_column (stage21_column)
     );
 
-    wire        stage26_valid;
-    wire [14:0] stage26_line;
-    wire [7:0]  stage26_column;
-    wire [13:0] stage26_class = (tag_column < 8'd26) ? class_before : class_now;
-
-    ltm_tag_shift #(.OFFSET(26)) u_stage26_tag (
-        .valid          (tag_valid),
-        .line           (tag_line),
-        .column         (tag_column),
-        .line_slots     (line_slots),
-        .shifted_valid  (stage26_valid),
-        .shifted_line   (stage26_line),
-        .shifted_column (stage26_column)
-    );
-
-    wire        stage27_valid;
-    wire [14:0] stage27_line;
-    wire [7:0]  stage27_column;
-    wire [13:0] stage27_class = (tag_column < 8'd27) ? class_before : class_now;
-
-    ltm_tag_shift #(.OFFSET(27)) u_stage27_tag (
-        .valid          (tag_valid),
-        .line           (tag_line),
-        .column         (tag_column),
-        .line_slots     (line_slots),
-        .shifted_valid  (stage27_valid),
-        .shifted_line   (stage27_line),
-        .shifted_column (stage27_column)
-    );
-
     wire        stage29_valid;
     wire [14:0] stage29_line;
     wire [7:0]  stage29_column;
-    wire [13:0] stage29_class = (tag_column < 8'd29) ? class_before : class_now;
 
     ltm_tag_shift #(.OFFSET(29)) u_stage29_tag (
         .valid          (tag_valid),
@@ -424,6 +359,12 @@ module ltm_slice #(
         .shifted_column (stage49_column)
     );
 
+    // Local copy of the level value, which changes only while the pipeline is empty
+    reg [11:0] level_local;
+
+    always @(posedge pipe_clock) begin
+        level_local <= level_value;
+    end
 
     // Input-time remap
     wire signed [12:0] difference_even;
@@ -432,7 +373,7 @@ module ltm_slice #(
     ltm_remap u_remap_even (
         .pipe_clock  (pipe_clock),
         .log_value   (sample[11:0]),
-        .level_value (level_value),
+        .level_value (level_local),
         .curve_base  (curve_base),
         .curve_slope (curve_slope),
         .difference  (difference_even)
@@ -441,7 +382,7 @@ module ltm_slice #(
     ltm_remap u_remap_odd (
         .pipe_clock  (pipe_clock),
         .log_value   (sample[23:12]),
-        .level_value (level_value),
+        .level_value (level_local),
         .curve_base  (curve_base),
         .curve_slope (curve_slope),
         .difference  (difference_odd)
@@ -460,8 +401,15 @@ module ltm_slice #(
         earlier_odd <= previous_odd;
     end
 
-    wire reduce_first = stage6_column == 8'd0;
-    wire reduce_last = {1'b0, stage6_column} == line_beats - 9'd1;
+    // Row edges, decoded a slot ahead
+    reg reduce_first;
+    reg reduce_last;
+
+    always @(posedge pipe_clock) begin
+        reduce_first <= stage5_column == 8'd0;
+        reduce_last <= {1'b0, stage5_column} == line_beats - 9'd1;
+    end
+
     wire signed [12:0] tap_far_left = reduce_first ? difference_even : earlier_even;
     wire signed [12:0] tap_left = reduce_first ? previous_odd : earlier_odd;
     wire signed [12:0] tap_far_right = reduce_last ? previous_even : difference_even;
@@ -494,7 +442,6 @@ module ltm_slice #(
     wire [2:0]   level0_odd_field = stage7_column[2:0];
     wire signed [12:0] level0_odd_value = level0_odd_due ? memory_a_word[12:0] : level0_odd_word[13*level0_odd_field +: 13];
 
-    wire level0_odd_read = stage4_valid & ~stage4_line[0] & ~stage4_class[0] & stage4_class[7] & (stage4_column[2:0] == 3'd0) & ({1'b0, stage4_column} < line_beats);
     assign level0_odd_due = level0_odd_asked_3;
 
     always @(posedge pipe_clock) begin
@@ -515,8 +462,6 @@ module ltm_slice #(
     );
 
     wire [103:0] level0_odd_built = {level0_sample, level0_odd_word[90:0]};
-
-    wire level0_odd_store = level0_odd_write & (level0_odd_field == 3'd7) & ({1'b0, stage7_column[7:3], 3'd0} < line_beats);
 
     // Stage V1 of the level-0 reduce
     reg               level0_first_v2;
@@ -554,7 +499,6 @@ module ltm_slice #(
     wire signed [16:0] level0_partial = level0_pair_now[16:0];
     wire signed [12:0] level0_even = level0_pair_now[29:17];
 
-    wire level0_pair_read = stage5_valid & ~stage5_line[0] & ~stage5_class[0] & stage5_class[7] & (stage5_column[1:0] == 2'd0) & ({1'b0, stage5_column} < line_beats);
     assign level0_pair_due = level0_pair_asked_3;
 
     always @(posedge pipe_clock) begin
@@ -584,8 +528,6 @@ module ltm_slice #(
 
     wire [119:0] level0_pair_built = {level0_pair_value, level0_pair_word[89:0]};
 
-    wire level0_pair_store = level0_pair_update & (level0_pair_field == 2'd3) & ({1'b0, stage8_column[7:2], 2'd0} < line_beats);
-
     // G(D)^1 column
     reg signed [12:0] fine_sample;
 
@@ -595,7 +537,6 @@ module ltm_slice #(
 
     // G(D)^1 row store
     wire [14:0] fine_row_line = stage9_line - 15'd2;
-    wire [1:0]  fine_row_slot = fine_row_line[2:1];
     wire [90:0] fine_row_word;
 
     ltm_word_register #(.FIELDS(7), .FIELD_BITS(13), .INDEX_BITS(3)) u_fine_row_word (
@@ -609,11 +550,8 @@ module ltm_slice #(
         .word        (fine_row_word)
     );
 
-    wire fine_row_store = stage9_valid & ~stage9_line[0] & ~stage9_class[0] & stage9_class[7] & (stage9_column[2:0] == 3'd7) & ({1'b0, stage9_column[7:3], 3'd0} < line_beats);
-
     // Level-0 expand: stored row
     wire [14:0] output_row = stage6_line - 15'd3;
-    wire        expand_read = stage6_valid & stage6_class[13] & stage6_class[9] & (stage6_column[2:0] == 3'd0) & ({1'b0, stage6_column} < line_beats);
     wire [103:0] expand_word;
     reg          expand_asked_1;
     reg          expand_asked_2;
@@ -625,8 +563,27 @@ module ltm_slice #(
         expand_asked_3 <= expand_asked_2;
     end
 
-    wire [7:0]   expand_next_column = stage10_column + 8'd1;
-    wire signed [12:0] stored_next = expand_asked_3 ? memory_b_word[12:0] : expand_word[13*expand_next_column[2:0] +: 13];
+    // Expand controls, decoded a slot ahead from the stage-9 tag. The row
+    // select has a copy for each tap, to spread its load.
+    wire ahead_fresh = ~stage9_line[0] & ~(stage9_class[9] & ~stage9_class[8]);
+
+    reg       expand_first;
+    reg       expand_last;
+    reg       fresh_left_select;
+    reg       fresh_middle_select;
+    reg       fresh_right_select;
+    reg [2:0] expand_field;
+
+    always @(posedge pipe_clock) begin
+        expand_first <= stage9_column == 8'd0;
+        expand_last <= {1'b0, stage9_column} == line_beats - 9'd1;
+        fresh_left_select <= ahead_fresh;
+        fresh_middle_select <= ahead_fresh;
+        fresh_right_select <= ahead_fresh;
+        expand_field <= stage9_column[2:0] + 3'd1;
+    end
+
+    wire signed [12:0] stored_next = expand_asked_3 ? memory_b_word[12:0] : expand_word[13*expand_field +: 13];
 
     ltm_word_register #(.FIELDS(8), .FIELD_BITS(13), .INDEX_BITS(3)) u_expand_word (
         .pipe_clock  (pipe_clock),
@@ -651,45 +608,25 @@ module ltm_slice #(
         fresh_left <= fresh_middle;
     end
 
-    // Expand at beat c uses level-1 columns c-1, c and c+1
-    wire expand_first = stage10_column == 8'd0;
-    wire expand_last = {1'b0, stage10_column} == line_beats - 9'd1;
-    wire [14:0] expand_row = stage10_line - 15'd3;
-    wire expand_bottom = stage10_class[9] & ~stage10_class[8];
-
+    // Expand at beat c uses level-1 columns c-1, c and c+1. An odd output
+    // row adds the fresh row, an even row or the bottom row the stored row
+    // twice, so the row select acts on the taps and both rows form one sum.
     wire signed [12:0] stored_left_tap = expand_first ? stored_next : stored_left;
     wire signed [12:0] stored_right_tap = expand_last ? stored_middle : stored_next;
-    wire signed [12:0] fresh_left_tap = expand_bottom ? stored_left_tap : (expand_first ? fine_sample : fresh_left);
-    wire signed [12:0] fresh_middle_tap = expand_bottom ? stored_middle : fresh_middle;
-    wire signed [12:0] fresh_right_tap = expand_bottom ? stored_right_tap : (expand_last ? fresh_middle : fine_sample);
+    wire signed [12:0] second_left_tap = fresh_left_select ? (expand_first ? fine_sample : fresh_left) : stored_left_tap;
+    wire signed [12:0] second_middle_tap = fresh_middle_select ? fresh_middle : stored_middle;
+    wire signed [12:0] second_right_tap = fresh_right_select ? (expand_last ? fresh_middle : fine_sample) : stored_right_tap;
 
-    wire signed [15:0] stored_even_sum;
-    wire signed [15:0] stored_odd_sum;
-    wire signed [15:0] fresh_even_sum;
-    wire signed [15:0] fresh_odd_sum;
+    wire signed [16:0] stored_left_wide = {{4{stored_left_tap[12]}}, stored_left_tap};
+    wire signed [16:0] stored_middle_wide = {{4{stored_middle[12]}}, stored_middle};
+    wire signed [16:0] stored_right_wide = {{4{stored_right_tap[12]}}, stored_right_tap};
+    wire signed [16:0] second_left_wide = {{4{second_left_tap[12]}}, second_left_tap};
+    wire signed [16:0] second_middle_wide = {{4{second_middle_tap[12]}}, second_middle_tap};
+    wire signed [16:0] second_right_wide = {{4{second_right_tap[12]}}, second_right_tap};
 
-    ltm_expand #(.WIDTH(13)) u_expand_stored (
-        .left     (stored_left_tap),
-        .middle   (stored_middle),
-        .right    (stored_right_tap),
-        .even_sum (stored_even_sum),
-        .odd_sum  (stored_odd_sum)
-    );
-
-    ltm_expand #(.WIDTH(13)) u_expand_fresh (
-        .left     (fresh_left_tap),
-        .middle   (fresh_middle_tap),
-        .right    (fresh_right_tap),
-        .even_sum (fresh_even_sum),
-        .odd_sum  (fresh_odd_sum)
-    );
-
-    wire signed [16:0] stored_even_wide = {stored_even_sum[15], stored_even_sum};
-    wire signed [16:0] stored_odd_wide = {stored_odd_sum[15], stored_odd_sum};
-    wire signed [16:0] fresh_even_wide = {fresh_even_sum[15], fresh_even_sum};
-    wire signed [16:0] fresh_odd_wide = {fresh_odd_sum[15], fresh_odd_sum};
-    wire signed [16:0] expand_even_total = (expand_row[0] ? stored_even_wide + fresh_even_wide : stored_even_wide <<< 1) + 17'sd8;
-    wire signed [16:0] expand_odd_total = (expand_row[0] ? stored_odd_wide + fresh_odd_wide : stored_odd_wide <<< 1) + 17'sd8;
+    wire signed [16:0] expand_even_total = stored_left_wide + stored_right_wide + (stored_middle_wide <<< 2) + (stored_middle_wide <<< 1)
+                                         + second_left_wide + second_right_wide + (second_middle_wide <<< 2) + (second_middle_wide <<< 1) + 17'sd8;
+    wire signed [16:0] expand_odd_total = (stored_middle_wide <<< 2) + (stored_right_wide <<< 2) + (second_middle_wide <<< 2) + (second_right_wide <<< 2) + 17'sd8;
 
     reg signed [12:0] expanded_even;
     reg signed [12:0] expanded_odd;
@@ -706,7 +643,7 @@ module ltm_slice #(
     ltm_remap u_remap_delayed_even (
         .pipe_clock  (pipe_clock),
         .log_value   (delayed[11:0]),
-        .level_value (level_value),
+        .level_value (level_local),
         .curve_base  (curve_base),
         .curve_slope (curve_slope),
         .difference  (output_difference_even)
@@ -715,7 +652,7 @@ module ltm_slice #(
     ltm_remap u_remap_delayed_odd (
         .pipe_clock  (pipe_clock),
         .log_value   (delayed[23:12]),
-        .level_value (level_value),
+        .level_value (level_local),
         .curve_base  (curve_base),
         .curve_slope (curve_slope),
         .difference  (output_difference_odd)
@@ -730,13 +667,19 @@ module ltm_slice #(
         laplacian_odd <= {output_difference_odd[12], output_difference_odd} - {expanded_odd[12], expanded_odd};
     end
 
-    // Hat weight of this slice
-    wire [3:0] interval_even = interval[3:0];
-    wire [3:0] interval_odd = interval[7:4];
-    wire [8:0] blend_even = blend[8:0];
-    wire [8:0] blend_odd = blend[17:9];
-    wire [8:0] weight_even = (interval_even == INDEX) ? 9'd256 - blend_even : ((interval_even + 4'd1 == INDEX) ? blend_even : 9'd0);
-    wire [8:0] weight_odd = (interval_odd == INDEX) ? 9'd256 - blend_odd : ((interval_odd + 4'd1 == INDEX) ? blend_odd : 9'd0);
+    // Hat weight of this slice, decoded from the incoming pair
+    wire [3:0] interval_even_in = interval_in[3:0];
+    wire [3:0] interval_odd_in = interval_in[7:4];
+    wire [8:0] blend_even_in = blend_in[8:0];
+    wire [8:0] blend_odd_in = blend_in[17:9];
+
+    reg [8:0] weight_even;
+    reg [8:0] weight_odd;
+
+    always @(posedge pipe_clock) begin
+        weight_even <= (interval_even_in == INDEX) ? 9'd256 - blend_even_in : ((interval_even_in + 4'd1 == INDEX) ? blend_even_in : 9'd0);
+        weight_odd <= (interval_odd_in == INDEX) ? 9'd256 - blend_odd_in : ((interval_odd_in + 4'd1 == INDEX) ? blend_odd_in : 9'd0);
+    end
 
     // Weighted product, two stages
     reg signed [18:0] low_product_even;
@@ -786,8 +729,14 @@ module ltm_slice #(
     end
 
     wire [8:0] half_beats = {1'b0, line_beats[8:1]};
-    wire middle_first = stage11_column == 8'd0;
-    wire middle_last = {2'b0, stage11_column[7:1]} == half_beats - 9'd1;
+    reg middle_first;
+    reg middle_last;
+
+    always @(posedge pipe_clock) begin
+        middle_first <= stage10_column == 8'd0;
+        middle_last <= {2'b0, stage10_column[7:1]} == half_beats - 9'd1;
+    end
+
     wire signed [12:0] middle_tap0 = middle_first ? fine_sample : fine_history_4;
     wire signed [12:0] middle_tap1 = middle_first ? fine_history_1 : fine_history_3;
     wire signed [12:0] middle_tap4 = middle_last ? fine_history_2 : fine_sample;
@@ -822,8 +771,6 @@ module ltm_slice #(
     wire [2:0]   level1_odd_field = stage12_column[3:1];
     wire signed [12:0] level1_odd_value = level1_odd_asked_3 ? memory_b_word[12:0] : level1_odd_word[13*level1_odd_field +: 13];
 
-    wire level1_odd_read = stage9_valid & ~stage9_line[0] & stage9_line[1] & stage9_class[7] & ~stage9_class[1] & (stage9_column[3:0] == 4'd0) & ({1'b0, stage9_column} < line_beats);
-
     always @(posedge pipe_clock) begin
         level1_odd_asked_1 <= level1_odd_read;
         level1_odd_asked_2 <= level1_odd_asked_1;
@@ -842,8 +789,6 @@ module ltm_slice #(
         .value       (level1_sample),
         .word        (level1_odd_word)
     );
-
-    wire level1_odd_store = stage27_valid & ~stage27_line[0] & ~stage27_line[1] & ~stage27_class[0] & stage27_class[7] & (stage27_column[3:0] == 4'd0) & ({1'b0, stage27_column} < line_beats);
 
     // Reduce 1 to 2: stage V1
     reg               level1_first_v2;
@@ -876,8 +821,6 @@ module ltm_slice #(
     wire signed [16:0] level1_partial = level1_pair_now[16:0];
     wire signed [12:0] level1_even = level1_pair_now[29:17];
 
-    wire level1_pair_read = stage10_valid & ~stage10_line[0] & stage10_line[1] & stage10_class[7] & ~stage10_class[1] & (stage10_column[2:0] == 3'd0) & ({1'b0, stage10_column} < line_beats);
-
     always @(posedge pipe_clock) begin
         level1_pair_asked_1 <= level1_pair_read;
         level1_pair_asked_2 <= level1_pair_asked_1;
@@ -901,8 +844,6 @@ module ltm_slice #(
         .word        (level1_pair_word)
     );
 
-    wire level1_pair_store = stage20_valid & ~stage20_line[0] & stage20_line[1] & stage20_class[7] & (stage20_column[2:0] == 3'd0) & ({1'b0, stage20_column} < line_beats);
-
     // G(D)^2 column, from G(D)^1 rows r = 2q + 2 with q >= 0
     reg signed [12:0] middle_sample;
 
@@ -912,7 +853,6 @@ module ltm_slice #(
 
     // G(D)^2 row store, row q = (m - 6)/4
     wire [14:0] middle_row_line = stage29_line - 15'd6;
-    wire [1:0]  middle_row_slot = middle_row_line[3:2];
     wire [103:0] middle_row_word;
 
     ltm_word_register #(.FIELDS(8), .FIELD_BITS(13), .INDEX_BITS(3)) u_middle_row_word (
@@ -925,8 +865,6 @@ module ltm_slice #(
         .value       (middle_sample),
         .word        (middle_row_word)
     );
-
-    wire middle_row_store = stage29_valid & stage29_line[1] & ~stage29_line[0] & stage29_class[7] & ~stage29_class[1] & (stage29_column[3:0] == 4'd0) & ({1'b0, stage29_column} < line_beats);
 
     // Reduce 2 to 3: horizontal pass on the G(D)^2 stream
     reg signed [12:0] middle_history_1;
@@ -944,8 +882,14 @@ module ltm_slice #(
     end
 
     wire [8:0] quarter_beats = {2'b0, line_beats[8:2]};
-    wire coarse_first = stage18_column == 8'd0;
-    wire coarse_last = {3'b0, stage18_column[7:2]} == quarter_beats - 9'd1;
+    reg coarse_first;
+    reg coarse_last;
+
+    always @(posedge pipe_clock) begin
+        coarse_first <= stage17_column == 8'd0;
+        coarse_last <= {3'b0, stage17_column[7:2]} == quarter_beats - 9'd1;
+    end
+
     wire signed [12:0] coarse_tap0 = coarse_first ? middle_sample : middle_history_4;
     wire signed [12:0] coarse_tap1 = coarse_first ? middle_history_1 : middle_history_3;
     wire signed [12:0] coarse_tap4 = coarse_last ? middle_history_2 : middle_sample;
@@ -981,8 +925,6 @@ module ltm_slice #(
     wire        level2_field_19 = stage19_column[2];
     wire        level2_field_20 = stage20_column[2];
     wire signed [12:0] level2_odd_value = level2_asked_3 ? memory_a_word[72:60] : level2_odd_word[13*level2_field_19 +: 13];
-
-    wire level2_read = stage16_valid & stage16_line[1] & ~stage16_line[0] & stage16_class[7] & ~stage16_class[1] & ~stage16_class[2] & (stage16_column[2:0] == 3'd0) & ({1'b0, stage16_column} < line_beats);
 
     always @(posedge pipe_clock) begin
         level2_asked_1 <= level2_read;
@@ -1063,8 +1005,6 @@ module ltm_slice #(
         level2_back <= level2_final;
     end
 
-    wire level2_store = stage26_valid & stage26_line[1] & ~stage26_line[0] & stage26_class[7] & ~stage26_class[1] & (stage26_column[2:0] == 3'd0) & ({1'b0, stage26_column} < line_beats);
-
     // G(D)^3 column and row store, row s = (q - 2)/2 for even q >= 2
     reg signed [12:0] coarse_sample;
 
@@ -1075,7 +1015,6 @@ module ltm_slice #(
     // A G(D)^3 row store is issued at its word's first column 49 slots later,
     // so that the last, partial word of a line is stored as well.
     wire [14:0] coarse_row_line = stage49_line - 15'd14;
-    wire        coarse_row_slot = coarse_row_line[3];
     wire        coarse_row_active = stage21_valid & (stage21_line[2:0] == 3'b110);
     wire [90:0] coarse_row_word;
 
@@ -1090,46 +1029,16 @@ module ltm_slice #(
         .word        (coarse_row_word)
     );
 
-    wire coarse_row_store = stage49_valid & (stage49_line[2:0] == 3'b110) & (stage49_line >= 15'd14) & (stage49_line <= frame_height) & (stage49_column[4:0] == 5'd0) & ({1'b0, stage49_column} < line_beats);
-
-    // Laplacians of levels 1 and 2: G(D)^1 row Q = (m - 9)/2, G(D)^2 row P = (m - 20)/4
+    // Rows read for the Laplacians of levels 1 and 2, for the checks below:
+    // G(D)^1 row Q = (m - 9)/2, G(D)^2 row P = (m - 20)/4
     wire [14:0] fine_pick_line = stage7_line - 15'd9;
     wire [14:0] wide_pick_line = stage7_line - 15'd20;
-    wire stage7_level1 = stage7_valid & stage7_line[0] & stage7_class[11] & stage7_class[8];
-    wire stage7_level2 = stage7_valid & ~stage7_line[0] & ~stage7_line[1] & stage7_class[12] & stage7_class[10];
     wire [14:0] stage3_level1_line = stage3_line - 15'd9;
     wire [14:0] stage3_level2_line = stage3_line - 15'd20;
-    wire stage3_level1 = stage3_valid & stage3_line[0] & stage3_class[11] & stage3_class[8];
-    wire stage3_level2 = stage3_valid & ~stage3_line[0] & ~stage3_line[1] & stage3_class[12] & stage3_class[10];
     wire [14:0] stage5_level1_line = stage5_line - 15'd9;
-    wire [14:0] stage5_level2_line = stage5_line - 15'd20;
-    wire stage5_level1 = stage5_valid & stage5_line[0] & stage5_class[11] & stage5_class[8];
-    wire stage5_level2 = stage5_valid & ~stage5_line[0] & ~stage5_line[1] & stage5_class[12] & stage5_class[10];
-    wire [8:0]  next_column = {1'b0, tag_column} + 9'd1;
-    wire [14:0] next_level2_line = tag_line - 15'd20;
-    wire next_level2 = tag_valid & ~tag_line[0] & ~tag_line[1] & class_now[12] & class_now[10];
-
-    // Fine rows
-    wire fine_read_level1 = stage7_level1 & (stage7_column[2:0] == 3'd0) & ({1'b0, stage7_column} < line_beats);
-    wire fine_read_level2 = stage7_level2 & (stage7_column[3:0] == 4'd0) & ({1'b0, stage7_column} < line_beats);
-    wire [7:0] fine_read_address = stage7_level1 ? {1'b0, fine_pick_line[2:1], stage7_column[7:3]} : {2'b10, wide_pick_line[3:2], stage7_column[7:4]};
-
-    // Coarse row a
     wire [12:0] coarse_a_level1_row = stage3_level1_line[14:2];
     wire [11:0] coarse_a_level2_row = stage3_level2_line[14:3];
-    wire coarse_a_level1 = stage3_level1 & (stage3_column[3:0] == 4'd0) & ({1'b0, stage3_column} < line_beats);
-    wire coarse_a_level2 = stage3_level2 & (stage3_column[4:0] == 5'd0) & ({1'b0, stage3_column} < line_beats);
-    wire [7:0] coarse_a_address = stage3_level1 ? {2'b10, coarse_a_level1_row[1:0], stage3_column[7:4]} : {4'b1100, coarse_a_level2_row[0], stage3_column[7:5]};
-
-    // Coarse row b, only for odd rows
     wire [12:0] coarse_b_level1_row = stage5_level1_line[14:2] + 13'd1;
-    wire [11:0] coarse_b_first_row = stage5_level2_line[14:3] + 12'd1;
-    wire [11:0] coarse_b_later_row = next_level2_line[14:3] + 12'd1;
-    wire coarse_b_level1 = stage5_level1 & stage5_level1_line[1] & (stage5_column[3:0] == 4'd0) & ({1'b0, stage5_column} < line_beats);
-    wire coarse_b_level2_first = stage5_level2 & stage5_level2_line[2] & (stage5_column == 8'd0);
-    wire coarse_b_level2_later = next_level2 & next_level2_line[2] & (next_column[4:0] == 5'd0) & (next_column < line_beats) & (next_column < line_slots);
-    wire [7:0] coarse_b_address = coarse_b_level1 ? {2'b10, coarse_b_level1_row[1:0], stage5_column[7:4]} : (coarse_b_level2_first ? {4'b1100, coarse_b_first_row[0], 3'd0} : {4'b1100, coarse_b_later_row[0], next_column[7:5]});
-    wire coarse_b_read = coarse_b_level1 | coarse_b_level2_first | coarse_b_level2_later;
 
     wire [103:0] laplacian_fine_word;
     wire [103:0] laplacian_a_word;
@@ -1189,22 +1098,49 @@ module ltm_slice #(
         .word        (laplacian_b_word)
     );
 
-    // Laplacian unit at stage 10: position x is the level-1 or level-2 column
-    wire [14:0] unit_level1_line = stage10_line - 15'd9;
-    wire [14:0] unit_level2_line = stage10_line - 15'd20;
-    wire unit_level1 = stage10_valid & stage10_line[0] & stage10_class[11] & stage10_class[8];
-    wire unit_level2 = stage10_valid & ~stage10_line[0] & ~stage10_line[1] & stage10_class[12] & stage10_class[10];
-    wire [7:0] unit_position = unit_level1 ? stage10_column : {1'b0, stage10_column[7:1]};
-    wire [8:0] unit_positions = unit_level1 ? line_beats : half_beats;
-    wire [8:0] unit_coarse_count = {1'b0, unit_positions[8:1]};
-    wire [7:0] unit_coarse = {1'b0, unit_position[7:1]};
-    wire unit_shift = unit_level1 ? ~stage10_column[0] : (stage10_column[1:0] == 2'd0);
-    wire unit_first = unit_position[7:1] == 7'd0;
-    wire [2:0] unit_fine_field = unit_position[2:0];
+    // Laplacian unit at stage 10: position x is the level-1 or level-2 column.
+    // Its controls are decoded a slot ahead from the stage-9 tag.
+    wire ahead_level1 = stage9_valid & stage9_line[0] & stage9_class[11] & stage9_class[8];
+    wire ahead_level2 = stage9_valid & ~stage9_line[0] & ~stage9_line[1] & stage9_class[12] & stage9_class[10];
+    wire [14:0] ahead_level1_line = stage9_line - 15'd9;
+    wire [14:0] ahead_level2_line = stage9_line - 15'd20;
+    wire [7:0] ahead_position = ahead_level1 ? stage9_column : {1'b0, stage9_column[7:1]};
+    wire [7:0] ahead_coarse_next = {1'b0, ahead_position[7:1]} + 8'd1;
+    wire [7:0] ahead_one_next = {1'b0, stage9_column[7:1]} + 8'd1;
+    wire [7:0] ahead_two_next = {2'b0, stage9_column[7:2]} + 8'd1;
+    wire ahead_one_beyond = {1'b0, ahead_one_next} >= {1'b0, line_beats[8:1]};
+    wire ahead_two_beyond = {1'b0, ahead_two_next} >= {1'b0, quarter_beats[7:0]};
+
+    // Each row of the window has its own copy of the shift controls, to
+    // halve their load
+    wire ahead_shift = ahead_level1 ? ~stage9_column[0] : (stage9_column[1:0] == 2'd0);
+    wire ahead_first = ahead_position[7:1] == 7'd0;
+
+    reg       unit_shift_a;
+    reg       unit_shift_b;
+    reg       unit_first_a;
+    reg       unit_first_b;
+    reg       unit_beyond;
+    reg       unit_odd_column;
+    reg       unit_odd_row;
+    reg       unit_active;
+    reg [2:0] unit_fine_field;
+    reg [2:0] unit_next_field;
+
+    always @(posedge pipe_clock) begin
+        unit_active <= (ahead_level1 | ahead_level2) & ({1'b0, stage9_column} < line_beats);
+        unit_shift_a <= ahead_shift;
+        unit_shift_b <= ahead_shift;
+        unit_first_a <= ahead_first;
+        unit_first_b <= ahead_first;
+        unit_beyond <= ahead_level1 ? ahead_one_beyond : ahead_two_beyond;
+        unit_odd_column <= ahead_position[0];
+        unit_odd_row <= ahead_level1 ? ahead_level1_line[1] : ahead_level2_line[2];
+        unit_fine_field <= ahead_position[2:0];
+        unit_next_field <= ahead_coarse_next[2:0];
+    end
+
     wire signed [12:0] unit_fine = fine_asked_3 ? memory_b_word[12:0] : laplacian_fine_word[13*unit_fine_field +: 13];
-    wire [7:0] unit_coarse_next = unit_coarse + 8'd1;
-    wire [2:0] unit_next_field = unit_coarse_next[2:0];
-    wire unit_beyond = {1'b0, unit_coarse_next} >= unit_coarse_count;
 
     reg signed [12:0] window_a_left;
     reg signed [12:0] window_a_middle;
@@ -1223,12 +1159,12 @@ module ltm_slice #(
     wire signed [12:0] a_next_value = unit_beyond ? window_a_right : a_fetched;
     wire signed [12:0] b_next_value = unit_beyond ? window_b_right : b_fetched;
 
-    wire signed [12:0] a_left_now = unit_shift ? (unit_first ? a_field_1 : window_a_middle) : window_a_left;
-    wire signed [12:0] a_middle_now = unit_shift ? (unit_first ? a_field_0 : window_a_right) : window_a_middle;
-    wire signed [12:0] a_right_now = unit_shift ? (unit_first ? a_field_1 : a_next_value) : window_a_right;
-    wire signed [12:0] b_left_now = unit_shift ? (unit_first ? b_field_1 : window_b_middle) : window_b_left;
-    wire signed [12:0] b_middle_now = unit_shift ? (unit_first ? b_field_0 : window_b_right) : window_b_middle;
-    wire signed [12:0] b_right_now = unit_shift ? (unit_first ? b_field_1 : b_next_value) : window_b_right;
+    wire signed [12:0] a_left_now = unit_shift_a ? (unit_first_a ? a_field_1 : window_a_middle) : window_a_left;
+    wire signed [12:0] a_middle_now = unit_shift_a ? (unit_first_a ? a_field_0 : window_a_right) : window_a_middle;
+    wire signed [12:0] a_right_now = unit_shift_a ? (unit_first_a ? a_field_1 : a_next_value) : window_a_right;
+    wire signed [12:0] b_left_now = unit_shift_b ? (unit_first_b ? b_field_1 : window_b_middle) : window_b_left;
+    wire signed [12:0] b_middle_now = unit_shift_b ? (unit_first_b ? b_field_0 : window_b_right) : window_b_middle;
+    wire signed [12:0] b_right_now = unit_shift_b ? (unit_first_b ? b_field_1 : b_next_value) : window_b_right;
 
     always @(posedge pipe_clock) begin
         window_a_left <= a_left_now;
@@ -1239,48 +1175,46 @@ module ltm_slice #(
         window_b_right <= b_right_now;
     end
 
-    wire signed [15:0] unit_a_even;
-    wire signed [15:0] unit_a_odd;
-    wire signed [15:0] unit_b_even;
-    wire signed [15:0] unit_b_odd;
-
-    ltm_expand #(.WIDTH(13)) u_expand_a (
-        .left     (a_left_now),
-        .middle   (a_middle_now),
-        .right    (a_right_now),
-        .even_sum (unit_a_even),
-        .odd_sum  (unit_a_odd)
-    );
-
-    ltm_expand #(.WIDTH(13)) u_expand_b (
-        .left     (b_left_now),
-        .middle   (b_middle_now),
-        .right    (b_right_now),
-        .even_sum (unit_b_even),
-        .odd_sum  (unit_b_odd)
-    );
-
-    wire unit_odd_row = unit_level1 ? unit_level1_line[1] : unit_level2_line[2];
-    wire signed [15:0] unit_a_sum = unit_position[0] ? unit_a_odd : unit_a_even;
-    wire signed [15:0] unit_b_sum = unit_position[0] ? unit_b_odd : unit_b_even;
-    wire signed [16:0] unit_a_wide = {unit_a_sum[15], unit_a_sum};
-    wire signed [16:0] unit_b_wide = {unit_b_sum[15], unit_b_sum};
-    wire signed [16:0] unit_total = (unit_odd_row ? unit_a_wide + unit_b_wide : unit_a_wide <<< 1) + 17'sd8;
-
-    reg signed [12:0] unit_expanded;
+    reg       sum_odd_column;
+    reg       sum_odd_row;
     reg signed [12:0] unit_fine_v;
-    reg               unit_active;
+    reg       unit_valid;
 
     always @(posedge pipe_clock) begin
-        unit_expanded <= unit_total[16:4];
+        sum_odd_column <= unit_odd_column;
+        sum_odd_row <= unit_odd_row;
         unit_fine_v <= unit_fine;
-        unit_active <= (unit_level1 | unit_level2) & ({1'b0, stage10_column} < line_beats);
+        unit_valid <= unit_active;
     end
+
+    // The slot after the window update forms the expand and the Laplacian
+    // as one sum of terms, an odd row with row b, an even row with row a
+    // twice. fine - ((T + 8) >> 4) equals (16 fine - T + 7) >> 4, so the
+    // rounding needs no carry of its own.
+    wire signed [12:0] second_row_left = sum_odd_row ? window_b_left : window_a_left;
+    wire signed [12:0] second_row_middle = sum_odd_row ? window_b_middle : window_a_middle;
+    wire signed [12:0] second_row_right = sum_odd_row ? window_b_right : window_a_right;
+
+    wire signed [18:0] a_left_term = sum_odd_column ? 19'sd0 : {{6{window_a_left[12]}}, window_a_left};
+    wire signed [18:0] a_middle_wide = {{6{window_a_middle[12]}}, window_a_middle};
+    wire signed [18:0] a_middle_twice = sum_odd_column ? 19'sd0 : a_middle_wide <<< 1;
+    wire signed [18:0] a_right_wide = {{6{window_a_right[12]}}, window_a_right};
+    wire signed [18:0] a_right_term = sum_odd_column ? a_right_wide <<< 2 : a_right_wide;
+    wire signed [18:0] second_row_left_term = sum_odd_column ? 19'sd0 : {{6{second_row_left[12]}}, second_row_left};
+    wire signed [18:0] second_row_middle_wide = {{6{second_row_middle[12]}}, second_row_middle};
+    wire signed [18:0] second_row_middle_twice = sum_odd_column ? 19'sd0 : second_row_middle_wide <<< 1;
+    wire signed [18:0] second_row_right_wide = {{6{second_row_right[12]}}, second_row_right};
+    wire signed [18:0] second_row_right_term = sum_odd_column ? second_row_right_wide <<< 2 : second_row_right_wide;
+    wire signed [18:0] fine_sixteen = {{2{unit_fine_v[12]}}, unit_fine_v, 4'd0};
+
+    wire signed [18:0] unit_difference = fine_sixteen + 19'sd7
+                                       - a_left_term - (a_middle_wide <<< 2) - a_middle_twice - a_right_term
+                                       - second_row_left_term - (second_row_middle_wide <<< 2) - second_row_middle_twice - second_row_right_term;
 
     reg signed [13:0] unit_laplacian;
 
     always @(posedge pipe_clock) begin
-        unit_laplacian <= unit_active ? {unit_fine_v[12], unit_fine_v} - {unit_expanded[12], unit_expanded} : 14'sd0;
+        unit_laplacian <= unit_valid ? unit_difference[17:4] : 14'sd0;
     end
 
     // Align every slice to the last one
@@ -1302,30 +1236,378 @@ module ltm_slice #(
         end
     endgenerate
 
+    // Requests of both macros are decoded from the incoming tag, a slot
+    // ahead, and held in registers for their slot. The shifted tags below
+    // are those of the next slot.
+    wire [13:0] class_before_next = line_end ? class_now : class_before;
+
+    wire        ahead3_valid;
+    wire [14:0] ahead3_line;
+    wire [7:0]  ahead3_column;
+    wire [13:0] ahead3_class = (tag_column_in < 8'd3) ? class_before_next : class_in;
+
+    ltm_tag_shift #(.OFFSET(3)) u_ahead3_tag (
+        .valid          (tag_valid_in),
+        .line           (tag_line_in),
+        .column         (tag_column_in),
+        .line_slots     (line_slots),
+        .shifted_valid  (ahead3_valid),
+        .shifted_line   (ahead3_line),
+        .shifted_column (ahead3_column)
+    );
+
+    wire        ahead4_valid;
+    wire [14:0] ahead4_line;
+    wire [7:0]  ahead4_column;
+    wire [13:0] ahead4_class = (tag_column_in < 8'd4) ? class_before_next : class_in;
+
+    ltm_tag_shift #(.OFFSET(4)) u_ahead4_tag (
+        .valid          (tag_valid_in),
+        .line           (tag_line_in),
+        .column         (tag_column_in),
+        .line_slots     (line_slots),
+        .shifted_valid  (ahead4_valid),
+        .shifted_line   (ahead4_line),
+        .shifted_column (ahead4_column)
+    );
+
+    wire        ahead5_valid;
+    wire [14:0] ahead5_line;
+    wire [7:0]  ahead5_column;
+    wire [13:0] ahead5_class = (tag_column_in < 8'd5) ? class_before_next : class_in;
+
+    ltm_tag_shift #(.OFFSET(5)) u_ahead5_tag (
+        .valid          (tag_valid_in),
+        .line           (tag_line_in),
+        .column         (tag_column_in),
+        .line_slots     (line_slots),
+        .shifted_valid  (ahead5_valid),
+        .shifted_line   (ahead5_line),
+        .shifted_column (ahead5_column)
+    );
+
+    wire        ahead6_valid;
+    wire [14:0] ahead6_line;
+    wire [7:0]  ahead6_column;
+    wire [13:0] ahead6_class = (tag_column_in < 8'd6) ? class_before_next : class_in;
+
+    ltm_tag_shift #(.OFFSET(6)) u_ahead6_tag (
+        .valid          (tag_valid_in),
+        .line           (tag_line_in),
+        .column         (tag_column_in),
+        .line_slots     (line_slots),
+        .shifted_valid  (ahead6_valid),
+        .shifted_line   (ahead6_line),
+        .shifted_column (ahead6_column)
+    );
+
+    wire        ahead7_valid;
+    wire [14:0] ahead7_line;
+    wire [7:0]  ahead7_column;
+    wire [13:0] ahead7_class = (tag_column_in < 8'd7) ? class_before_next : class_in;
+
+    ltm_tag_shift #(.OFFSET(7)) u_ahead7_tag (
+        .valid          (tag_valid_in),
+        .line           (tag_line_in),
+        .column         (tag_column_in),
+        .line_slots     (line_slots),
+        .shifted_valid  (ahead7_valid),
+        .shifted_line   (ahead7_line),
+        .shifted_column (ahead7_column)
+    );
+
+    wire        ahead8_valid;
+    wire [14:0] ahead8_line;
+    wire [7:0]  ahead8_column;
+    wire [13:0] ahead8_class = (tag_column_in < 8'd8) ? class_before_next : class_in;
+
+    ltm_tag_shift #(.OFFSET(8)) u_ahead8_tag (
+        .valid          (tag_valid_in),
+        .line           (tag_line_in),
+        .column         (tag_column_in),
+        .line_slots     (line_slots),
+        .shifted_valid  (ahead8_valid),
+        .shifted_line   (ahead8_line),
+        .shifted_column (ahead8_column)
+    );
+
+    wire        ahead9_valid;
+    wire [14:0] ahead9_line;
+    wire [7:0]  ahead9_column;
+    wire [13:0] ahead9_class = (tag_column_in < 8'd9) ? class_before_next : class_in;
+
+    ltm_tag_shift #(.OFFSET(9)) u_ahead9_tag (
+        .valid          (tag_valid_in),
+        .line           (tag_line_in),
+        .column         (tag_column_in),
+        .line_slots     (line_slots),
+        .shifted_valid  (ahead9_valid),
+        .shifted_line   (ahead9_line),
+        .shifted_column (ahead9_column)
+    );
+
+    wire        ahead10_valid;
+    wire [14:0] ahead10_line;
+    wire [7:0]  ahead10_column;
+    wire [13:0] ahead10_class = (tag_column_in < 8'd10) ? class_before_next : class_in;
+
+    ltm_tag_shift #(.OFFSET(10)) u_ahead10_tag (
+        .valid          (tag_valid_in),
+        .line           (tag_line_in),
+        .column         (tag_column_in),
+        .line_slots     (line_slots),
+        .shifted_valid  (ahead10_valid),
+        .shifted_line   (ahead10_line),
+        .shifted_column (ahead10_column)
+    );
+
+    wire        ahead16_valid;
+    wire [14:0] ahead16_line;
+    wire [7:0]  ahead16_column;
+    wire [13:0] ahead16_class = (tag_column_in < 8'd16) ? class_before_next : class_in;
+
+    ltm_tag_shift #(.OFFSET(16)) u_ahead16_tag (
+        .valid          (tag_valid_in),
+        .line           (tag_line_in),
+        .column         (tag_column_in),
+        .line_slots     (line_slots),
+        .shifted_valid  (ahead16_valid),
+        .shifted_line   (ahead16_line),
+        .shifted_column (ahead16_column)
+    );
+
+    wire        ahead20_valid;
+    wire [14:0] ahead20_line;
+    wire [7:0]  ahead20_column;
+    wire [13:0] ahead20_class = (tag_column_in < 8'd20) ? class_before_next : class_in;
+
+    ltm_tag_shift #(.OFFSET(20)) u_ahead20_tag (
+        .valid          (tag_valid_in),
+        .line           (tag_line_in),
+        .column         (tag_column_in),
+        .line_slots     (line_slots),
+        .shifted_valid  (ahead20_valid),
+        .shifted_line   (ahead20_line),
+        .shifted_column (ahead20_column)
+    );
+
+    wire        ahead26_valid;
+    wire [14:0] ahead26_line;
+    wire [7:0]  ahead26_column;
+    wire [13:0] ahead26_class = (tag_column_in < 8'd26) ? class_before_next : class_in;
+
+    ltm_tag_shift #(.OFFSET(26)) u_ahead26_tag (
+        .valid          (tag_valid_in),
+        .line           (tag_line_in),
+        .column         (tag_column_in),
+        .line_slots     (line_slots),
+        .shifted_valid  (ahead26_valid),
+        .shifted_line   (ahead26_line),
+        .shifted_column (ahead26_column)
+    );
+
+    wire        ahead27_valid;
+    wire [14:0] ahead27_line;
+    wire [7:0]  ahead27_column;
+    wire [13:0] ahead27_class = (tag_column_in < 8'd27) ? class_before_next : class_in;
+
+    ltm_tag_shift #(.OFFSET(27)) u_ahead27_tag (
+        .valid          (tag_valid_in),
+        .line           (tag_line_in),
+        .column         (tag_column_in),
+        .line_slots     (line_slots),
+        .shifted_valid  (ahead27_valid),
+        .shifted_line   (ahead27_line),
+        .shifted_column (ahead27_column)
+    );
+
+    wire        ahead29_valid;
+    wire [14:0] ahead29_line;
+    wire [7:0]  ahead29_column;
+    wire [13:0] ahead29_class = (tag_column_in < 8'd29) ? class_before_next : class_in;
+
+    ltm_tag_shift #(.OFFSET(29)) u_ahead29_tag (
+        .valid          (tag_valid_in),
+        .line           (tag_line_in),
+        .column         (tag_column_in),
+        .line_slots     (line_slots),
+        .shifted_valid  (ahead29_valid),
+        .shifted_line   (ahead29_line),
+        .shifted_column (ahead29_column)
+    );
+
+    wire        ahead49_valid;
+    wire [14:0] ahead49_line;
+    wire [7:0]  ahead49_column;
+
+    ltm_tag_shift #(.OFFSET(49)) u_ahead49_tag (
+        .valid          (tag_valid_in),
+        .line           (tag_line_in),
+        .column         (tag_column_in),
+        .line_slots     (line_slots),
+        .shifted_valid  (ahead49_valid),
+        .shifted_line   (ahead49_line),
+        .shifted_column (ahead49_column)
+    );
+
+    // Macro A: level-0 reduce and reduce 2 to 3
+    wire ahead_level0_pair_read = ahead5_valid & ~ahead5_line[0] & ~ahead5_class[0] & ahead5_class[7] & (ahead5_column[1:0] == 2'd0) & ({1'b0, ahead5_column} < line_beats);
+    wire ahead_level0_odd_read = ahead4_valid & ~ahead4_line[0] & ~ahead4_class[0] & ahead4_class[7] & (ahead4_column[2:0] == 3'd0) & ({1'b0, ahead4_column} < line_beats);
+    wire ahead_level0_pair_store = ahead8_valid & ~ahead8_line[0] & ahead8_class[4] & (ahead8_column[1:0] == 2'd3) & ({1'b0, ahead8_column[7:2], 2'd0} < line_beats);
+    wire ahead_level0_odd_store = ahead7_valid & ahead7_line[0] & ahead7_class[5] & (ahead7_column[2:0] == 3'd7) & ({1'b0, ahead7_column[7:3], 3'd0} < line_beats);
+    wire ahead_level2_read = ahead16_valid & ahead16_line[1] & ~ahead16_line[0] & ahead16_class[7] & ~ahead16_class[1] & ~ahead16_class[2] & (ahead16_column[2:0] == 3'd0) & ({1'b0, ahead16_column} < line_beats);
+    wire ahead_level2_store = ahead26_valid & ahead26_line[1] & ~ahead26_line[0] & ahead26_class[7] & ~ahead26_class[1] & (ahead26_column[2:0] == 3'd0) & ({1'b0, ahead26_column} < line_beats);
+
+    wire [7:0] ahead_memory_a_address = ({8{ahead_level0_pair_read}} & {2'b00, ahead5_column[7:2]})
+                                      | ({8{ahead_level0_odd_read}} & {3'b010, ahead4_column[7:3]})
+                                      | ({8{ahead_level0_pair_store}} & {2'b00, ahead8_column[7:2]})
+                                      | ({8{ahead_level0_odd_store}} & {3'b010, ahead7_column[7:3]})
+                                      | ({8{ahead_level2_read}} & {3'b011, ahead16_column[7:3]})
+                                      | ({8{ahead_level2_store}} & {3'b011, ahead26_column[7:3]});
+
+    // Macro B: G(D)^1 to G(D)^3 rows and reduce 1 to 2
+    wire [14:0] ahead_fine_row_line = ahead9_line - 15'd2;
+    wire [14:0] ahead_output_row = ahead6_line - 15'd3;
+    wire [14:0] ahead_middle_row_line = ahead29_line - 15'd6;
+    wire [14:0] ahead_coarse_row_line = ahead49_line - 15'd14;
+    wire ahead_fine_row_store = ahead9_valid & ~ahead9_line[0] & ~ahead9_class[0] & ahead9_class[7] & (ahead9_column[2:0] == 3'd7) & ({1'b0, ahead9_column[7:3], 3'd0} < line_beats);
+    wire ahead_expand_read = ahead6_valid & ahead6_class[13] & ahead6_class[9] & (ahead6_column[2:0] == 3'd0) & ({1'b0, ahead6_column} < line_beats);
+    wire ahead_level1_pair_read = ahead10_valid & ~ahead10_line[0] & ahead10_line[1] & ahead10_class[7] & ~ahead10_class[1] & (ahead10_column[2:0] == 3'd0) & ({1'b0, ahead10_column} < line_beats);
+    wire ahead_level1_pair_store = ahead20_valid & ~ahead20_line[0] & ahead20_line[1] & ahead20_class[7] & (ahead20_column[2:0] == 3'd0) & ({1'b0, ahead20_column} < line_beats);
+    wire ahead_level1_odd_read = ahead9_valid & ~ahead9_line[0] & ahead9_line[1] & ahead9_class[7] & ~ahead9_class[1] & (ahead9_column[3:0] == 4'd0) & ({1'b0, ahead9_column} < line_beats);
+    wire ahead_level1_odd_store = ahead27_valid & ~ahead27_line[0] & ~ahead27_line[1] & ~ahead27_class[0] & ahead27_class[7] & (ahead27_column[3:0] == 4'd0) & ({1'b0, ahead27_column} < line_beats);
+    wire ahead_middle_row_store = ahead29_valid & ahead29_line[1] & ~ahead29_line[0] & ahead29_class[7] & ~ahead29_class[1] & (ahead29_column[3:0] == 4'd0) & ({1'b0, ahead29_column} < line_beats);
+    wire ahead_coarse_row_store = ahead49_valid & (ahead49_line[2:0] == 3'b110) & (ahead49_line >= 15'd14) & (ahead49_line <= frame_height) & (ahead49_column[4:0] == 5'd0) & ({1'b0, ahead49_column} < line_beats);
+
+    // Laplacian reads: fine row, coarse row a and coarse row b
+    wire [14:0] ahead_fine_pick_line = ahead7_line - 15'd9;
+    wire [14:0] ahead_wide_pick_line = ahead7_line - 15'd20;
+    wire ahead7_level1 = ahead7_valid & ahead7_line[0] & ahead7_class[11] & ahead7_class[8];
+    wire ahead7_level2 = ahead7_valid & ~ahead7_line[0] & ~ahead7_line[1] & ahead7_class[12] & ahead7_class[10];
+    wire ahead_fine_read_level1 = ahead7_level1 & (ahead7_column[2:0] == 3'd0) & ({1'b0, ahead7_column} < line_beats);
+    wire ahead_fine_read_level2 = ahead7_level2 & (ahead7_column[3:0] == 4'd0) & ({1'b0, ahead7_column} < line_beats);
+    wire [7:0] ahead_fine_read_address = ahead7_level1 ? {1'b0, ahead_fine_pick_line[2:1], ahead7_column[7:3]} : {2'b10, ahead_wide_pick_line[3:2], ahead7_column[7:4]};
+
+    wire [14:0] ahead3_level1_line = ahead3_line - 15'd9;
+    wire [14:0] ahead3_level2_line = ahead3_line - 15'd20;
+    wire ahead3_level1 = ahead3_valid & ahead3_line[0] & ahead3_class[11] & ahead3_class[8];
+    wire ahead3_level2 = ahead3_valid & ~ahead3_line[0] & ~ahead3_line[1] & ahead3_class[12] & ahead3_class[10];
+    wire ahead_coarse_a_level1 = ahead3_level1 & (ahead3_column[3:0] == 4'd0) & ({1'b0, ahead3_column} < line_beats);
+    wire ahead_coarse_a_level2 = ahead3_level2 & (ahead3_column[4:0] == 5'd0) & ({1'b0, ahead3_column} < line_beats);
+    wire [7:0] ahead_coarse_a_address = ahead3_level1 ? {2'b10, ahead3_level1_line[3:2], ahead3_column[7:4]} : {4'b1100, ahead3_level2_line[3], ahead3_column[7:5]};
+
+    wire [14:0] ahead5_level1_line = ahead5_line - 15'd9;
+    wire [14:0] ahead5_level2_line = ahead5_line - 15'd20;
+    wire ahead5_level1 = ahead5_valid & ahead5_line[0] & ahead5_class[11] & ahead5_class[8];
+    wire ahead5_level2 = ahead5_valid & ~ahead5_line[0] & ~ahead5_line[1] & ahead5_class[12] & ahead5_class[10];
+    wire [12:0] ahead_b_level1_row = ahead5_level1_line[14:2] + 13'd1;
+    wire [11:0] ahead_b_first_row = ahead5_level2_line[14:3] + 12'd1;
+    wire ahead_coarse_b_level1 = ahead5_level1 & ahead5_level1_line[1] & (ahead5_column[3:0] == 4'd0) & ({1'b0, ahead5_column} < line_beats);
+    wire ahead_coarse_b_first = ahead5_level2 & ahead5_level2_line[2] & (ahead5_column == 8'd0);
+
+    // The later words of coarse row b at level 2 are asked for one column ahead of the slice tag
+    wire [8:0]  ahead_next_column = {1'b0, tag_column_in} + 9'd1;
+    wire [14:0] ahead_next_line = tag_line_in - 15'd20;
+    wire [11:0] ahead_b_later_row = ahead_next_line[14:3] + 12'd1;
+    wire ahead_next_level2 = tag_valid_in & ~tag_line_in[0] & ~tag_line_in[1] & class_in[12] & class_in[10];
+    wire ahead_coarse_b_later = ahead_next_level2 & ahead_next_line[2] & (ahead_next_column[4:0] == 5'd0) & (ahead_next_column < line_beats) & (ahead_next_column < line_slots);
+    wire ahead_coarse_b_read = ahead_coarse_b_level1 | ahead_coarse_b_first | ahead_coarse_b_later;
+    wire [7:0] ahead_coarse_b_address = ahead_coarse_b_level1 ? {2'b10, ahead_b_level1_row[1:0], ahead5_column[7:4]} : (ahead_coarse_b_first ? {4'b1100, ahead_b_first_row[0], 3'd0} : {4'b1100, ahead_b_later_row[0], ahead_next_column[7:5]});
+
+    wire [7:0] ahead_memory_b_address = ({8{ahead_fine_row_store}} & {1'b0, ahead_fine_row_line[2:1], ahead9_column[7:3]})
+                                      | ({8{ahead_expand_read}} & {1'b0, ahead_output_row[2:1], ahead6_column[7:3]})
+                                      | ({8{ahead_level1_pair_read}} & {3'b111, ahead10_column[7:3]})
+                                      | ({8{ahead_level1_pair_store}} & {3'b111, ahead20_column[7:3]})
+                                      | ({8{ahead_level1_odd_read}} & {4'b1101, ahead9_column[7:4]})
+                                      | ({8{ahead_level1_odd_store}} & {4'b1101, ahead27_column[7:4]})
+                                      | ({8{ahead_middle_row_store}} & {2'b10, ahead_middle_row_line[3:2], ahead29_column[7:4]})
+                                      | ({8{ahead_coarse_row_store}} & {4'b1100, ahead_coarse_row_line[3], ahead49_column[7:5]})
+                                      | ({8{ahead_fine_read_level1 | ahead_fine_read_level2}} & ahead_fine_read_address)
+                                      | ({8{ahead_coarse_a_level1 | ahead_coarse_a_level2}} & ahead_coarse_a_address)
+                                      | ({8{ahead_coarse_b_read}} & ahead_coarse_b_address);
+
+    // Request registers
+    reg       level0_pair_read;
+    reg       level0_odd_read;
+    reg       level0_pair_store;
+    reg       level0_odd_store;
+    reg       level2_read;
+    reg       level2_store;
+    reg [7:0] memory_a_address_q;
+    reg       fine_row_store;
+    reg       expand_read;
+    reg       level1_pair_read;
+    reg       level1_pair_store;
+    reg       level1_odd_read;
+    reg       level1_odd_store;
+    reg       middle_row_store;
+    reg       coarse_row_store;
+    reg       fine_read_level1;
+    reg       fine_read_level2;
+    reg       coarse_a_level1;
+    reg       coarse_a_level2;
+    reg       coarse_b_level1;
+    reg       coarse_b_read;
+    reg [7:0] memory_b_address_q;
+
+    always @(posedge pipe_clock) begin
+        if (reset) begin
+            level0_pair_read <= 1'b0;
+            level0_odd_read <= 1'b0;
+            level0_pair_store <= 1'b0;
+            level0_odd_store <= 1'b0;
+            level2_read <= 1'b0;
+            level2_store <= 1'b0;
+            fine_row_store <= 1'b0;
+            expand_read <= 1'b0;
+            level1_pair_read <= 1'b0;
+            level1_pair_store <= 1'b0;
+            level1_odd_read <= 1'b0;
+            level1_odd_store <= 1'b0;
+            middle_row_store <= 1'b0;
+            coarse_row_store <= 1'b0;
+            fine_read_level1 <= 1'b0;
+            fine_read_level2 <= 1'b0;
+            coarse_a_level1 <= 1'b0;
+            coarse_a_level2 <= 1'b0;
+            coarse_b_level1 <= 1'b0;
+            coarse_b_read <= 1'b0;
+        end else begin
+            level0_pair_read <= ahead_level0_pair_read;
+            level0_odd_read <= ahead_level0_odd_read;
+            level0_pair_store <= ahead_level0_pair_store;
+            level0_odd_store <= ahead_level0_odd_store;
+            level2_read <= ahead_level2_read;
+            level2_store <= ahead_level2_store;
+            fine_row_store <= ahead_fine_row_store;
+            expand_read <= ahead_expand_read;
+            level1_pair_read <= ahead_level1_pair_read;
+            level1_pair_store <= ahead_level1_pair_store;
+            level1_odd_read <= ahead_level1_odd_read;
+            level1_odd_store <= ahead_level1_odd_store;
+            middle_row_store <= ahead_middle_row_store;
+            coarse_row_store <= ahead_coarse_row_store;
+            fine_read_level1 <= ahead_fine_read_level1;
+            fine_read_level2 <= ahead_fine_read_level2;
+            coarse_a_level1 <= ahead_coarse_a_level1;
+            coarse_a_level2 <= ahead_coarse_a_level2;
+            coarse_b_level1 <= ahead_coarse_b_level1;
+            coarse_b_read <= ahead_coarse_b_read;
+        end
+        memory_a_address_q <= ahead_memory_a_address;
+        memory_b_address_q <= ahead_memory_b_address;
+    end
+
     // Requests to macro A
-    wire [7:0] level0_pair_address = {2'b00, stage5_column[7:2]};
-    wire [7:0] level0_odd_read_address = {3'b010, stage4_column[7:3]};
-    wire [7:0] level0_pair_store_address = {2'b00, stage8_column[7:2]};
-    wire [7:0] level0_odd_store_address = {3'b010, stage7_column[7:3]};
-    wire [7:0] level2_read_address = {3'b011, stage16_column[7:3]};
-    wire [7:0] level2_store_address = {3'b011, stage26_column[7:3]};
     wire [5:0] memory_a_requests = {level2_store, level2_read, level0_odd_store, level0_odd_read, level0_pair_store, level0_pair_read};
 
     assign memory_a_request = |memory_a_requests;
     assign memory_a_write = level0_pair_store | level0_odd_store | level2_store;
-    assign memory_a_address = ({8{level0_pair_read}} & level0_pair_address) | ({8{level0_odd_read}} & level0_odd_read_address) | ({8{level0_pair_store}} & level0_pair_store_address) | ({8{level0_odd_store}} & level0_odd_store_address) | ({8{level2_read}} & level2_read_address) | ({8{level2_store}} & level2_store_address);
+    assign memory_a_address = memory_a_address_q;
     assign memory_a_data = ({128{level0_pair_store}} & {8'd0, level0_pair_built}) | ({128{level0_odd_store}} & {24'd0, level0_odd_built}) | ({128{level2_store}} & {42'd0, level2_back});
 
     // Requests to macro B
-    wire [7:0] fine_row_address = {1'b0, fine_row_slot, stage9_column[7:3]};
     wire [103:0] fine_row_data = {fine_sample, fine_row_word};
-    wire [7:0] expand_address = {1'b0, output_row[2:1], stage6_column[7:3]};
-    wire [7:0] level1_pair_read_address = {3'b111, stage10_column[7:3]};
-    wire [7:0] level1_pair_store_address = {3'b111, stage20_column[7:3]};
-    wire [7:0] level1_odd_read_address = {4'b1101, stage9_column[7:4]};
-    wire [7:0] level1_odd_store_address = {4'b1101, stage27_column[7:4]};
-    wire [7:0] middle_row_address = {2'b10, middle_row_slot, stage29_column[7:4]};
-    wire [7:0] coarse_row_address = {4'b1100, coarse_row_slot, stage49_column[7:5]};
     wire [103:0] coarse_row_data = {coarse_sample, coarse_row_word};
     wire fine_read = fine_read_level1 | fine_read_level2;
     wire coarse_a_read = coarse_a_level1 | coarse_a_level2;
@@ -1333,7 +1615,7 @@ module ltm_slice #(
 
     assign memory_b_request = |memory_b_requests;
     assign memory_b_write = fine_row_store | level1_pair_store | level1_odd_store | middle_row_store | coarse_row_store;
-    assign memory_b_address = ({8{fine_row_store}} & fine_row_address) | ({8{expand_read}} & expand_address) | ({8{level1_pair_read}} & level1_pair_read_address) | ({8{level1_pair_store}} & level1_pair_store_address) | ({8{level1_odd_read}} & level1_odd_read_address) | ({8{level1_odd_store}} & level1_odd_store_address) | ({8{middle_row_store}} & middle_row_address) | ({8{coarse_row_store}} & coarse_row_address) | ({8{fine_read}} & fine_read_address) | ({8{coarse_a_read}} & coarse_a_address) | ({8{coarse_b_read}} & coarse_b_address);
+    assign memory_b_address = memory_b_address_q;
     assign memory_b_data = ({128{fine_row_store}} & {24'd0, fine_row_data}) | ({128{level1_pair_store}} & {8'd0, level1_pair_word}) | ({128{level1_odd_store}} & {24'd0, level1_odd_word}) | ({128{middle_row_store}} & {24'd0, middle_row_word}) | ({128{coarse_row_store}} & {24'd0, coarse_row_data});
 
     // Rows of G(D)^1 to G(D)^3 produced in this frame, for the checks below
@@ -1368,6 +1650,8 @@ module ltm_slice #(
             end
         end
     end
+
+    wire unused_stage_bits = |{stage3_valid, stage3_column, stage5_valid, stage6_valid, stage6_column, stage10_valid, stage10_line, stage29_valid, stage29_column, stage49_valid, stage49_column};
 
     // Slots left over from the previous frame carry higher line numbers
     wire expand_current = stage6_line <= tag_line;

@@ -10,39 +10,44 @@ module ltm_sram_256x128 (
     input             request,
     input             write,
     input  [7:0]      address,
-    input  [127:0]    write_data,
-    output [127:0]    read_data
+    input  [127:0]   write_data,
+    output [127:0]   read_data
 );
 
     wire request_clock;
-    wire capture_clock;
+    wire head_clock;
     wire hold_clock;
     wire due_clock;
 
     reg              request_held;
     reg              write_held;
     reg  [7:0]       address_held;
-    reg  [127:0]     data_held;
+    reg  [127:0]    data_held;
     reg              enable_held;
     reg              read_served;
     reg              due_first;
     reg              due_second;
-    reg  [127:0]     capture_word;
-    reg  [127:0]     hold_word;
-    reg              capture_waiting;
+    reg  [127:0]    head_word;
+    reg  [127:0]    hold_word;
+    reg              head_waiting;
     reg              hold_waiting;
-    wire [127:0]     macro_word;
+    wire [127:0]    macro_word;
 
-    // Request registers beside the macro
+    // Request registers beside the macro. A reset clears the held request,
+    // so that the first slot after it cannot enable the macro with a stale one.
     ltm_clock_gate u_request_gate (
         .clk         (clk),
-        .enable      (advance),
+        .enable      (advance | reset),
         .scan_en     (scan_en),
         .gated_clock (request_clock)
     );
 
     always @(posedge request_clock) begin
-        request_held <= request;
+        if (reset) begin
+            request_held <= 1'b0;
+        end else begin
+            request_held <= request;
+        end
         write_held <= write;
         address_held <= address;
         data_held <= write_data;
@@ -83,46 +88,49 @@ module ltm_sram_256x128 (
         end
     end
 
-    // Capture every word in the cycle after the read. A second word that
-    // arrives before the first was taken pushes the first into the hold
-    // register, because a stall can separate a read from its due slot.
+    // Keep the oldest waiting word in the head register, which drives
+    // read_data directly. A word that arrives while the head still waits
+    // goes to the hold register, because a stall can separate a read from
+    // its due slot.
     wire taken = advance & due_second;
-    wire capture_left = capture_waiting & ~(taken & ~hold_waiting);
-    wire hold_left = hold_waiting & ~taken;
+    wire head_keeps = head_waiting & ~taken;
+    wire hold_moves = taken & hold_waiting;
+    wire head_load = hold_moves | (read_served & ~head_keeps);
+    wire hold_load = read_served & (head_keeps | hold_moves);
 
-    ltm_clock_gate u_capture_gate (
+    ltm_clock_gate u_head_gate (
         .clk         (clk),
-        .enable      (read_served),
+        .enable      (head_load),
         .scan_en     (scan_en),
-        .gated_clock (capture_clock)
+        .gated_clock (head_clock)
     );
 
     ltm_clock_gate u_hold_gate (
         .clk         (clk),
-        .enable      (read_served & capture_left),
+        .enable      (hold_load),
         .scan_en     (scan_en),
         .gated_clock (hold_clock)
     );
 
-    always @(posedge capture_clock) begin
-        capture_word <= macro_word;
+    always @(posedge head_clock) begin
+        head_word <= hold_moves ? hold_word : macro_word;
     end
 
     always @(posedge hold_clock) begin
-        hold_word <= capture_word;
+        hold_word <= macro_word;
     end
 
     always @(posedge clk) begin
         if (reset) begin
-            capture_waiting <= 1'b0;
+            head_waiting <= 1'b0;
             hold_waiting <= 1'b0;
         end else begin
-            capture_waiting <= read_served | capture_left;
-            hold_waiting <= (read_served & capture_left) | hold_left;
+            head_waiting <= head_keeps | hold_moves | read_served;
+            hold_waiting <= (hold_waiting & ~taken) | hold_load;
         end
     end
 
-    assign read_data = hold_waiting ? hold_word : capture_word;
+    assign read_data = head_word;
 
     // Two words at most wait for their slots
     reg reset_seen;
@@ -135,7 +143,7 @@ module ltm_sram_256x128 (
 
     always @(posedge clk) begin
         if (reset_seen && !reset) begin
-            assert (!(read_served && capture_left && hold_left));
+            assert (!(read_served && hold_waiting && !taken));
         end
     end
 

@@ -12,17 +12,27 @@ module ltm_tag_shift #(
     output [7:0] shifted_column
 );
 
-    // An offset may reach back up to two lines
+    // A line has at least 32 slots, so an offset of up to 32 reaches back
+    // one line at most
     wire [9:0] column_wide = {2'b0, column};
     wire [9:0] slots_wide = {1'b0, line_slots};
     wire same_line = column_wide >= {1'b0, OFFSET};
-    wire one_back = ~same_line & (column_wide + slots_wide >= {1'b0, OFFSET});
     wire [9:0] direct = column_wide - {1'b0, OFFSET};
     wire [9:0] wrapped = column_wide + slots_wide - {1'b0, OFFSET};
-    wire [9:0] wrapped_twice = wrapped + slots_wide;
 
-    assign shifted_valid = valid & (same_line | (one_back & (line != 15'd0)) | (line > 15'd1));
-    assign shifted_line = same_line ? line : (one_back ? line - 15'd1 : line - 15'd2);
-    assign shifted_column = same_line ? direct[7:0] : (one_back ? wrapped[7:0] : wrapped_twice[7:0]);
+    generate
+        if (OFFSET <= 9'd32) begin : g_near
+            assign shifted_valid = valid & (same_line | (line != 15'd0));
+            assign shifted_line = same_line ? line : line - 15'd1;
+            assign shifted_column = same_line ? direct[7:0] : wrapped[7:0];
+        end else begin : g_far
+            wire one_back = ~same_line & (column_wide + slots_wide >= {1'b0, OFFSET});
+            wire [9:0] wrapped_twice = wrapped + slots_wide;
+
+            assign shifted_valid = valid & (same_line | (one_back & (line != 15'd0)) | (line > 15'd1));
+            assign shifted_line = same_line ? line : (one_back ? line - 15'd1 : line - 15'd2);
+            assign shifted_column = same_line ? direct[7:0] : (one_back ? wrapped[7:0] : wrapped_twice[7:0]);
+        end
+    endgenerate
 
 endmodule

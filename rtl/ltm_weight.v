@@ -1,7 +1,7 @@
 // Blend weight of a Gaussian value
 
 module ltm_weight #(
-    parameter REMAP_LEVELS = 8
+    parameter REMAP_LEVELS = 6
 ) (
     input                            pipe_clock,
     input  [11:0]                    gaussian,

@@ -25,14 +25,14 @@ fi
 rm -rf "$scratch/rtl"
 mkdir -p "$scratch/logs"
 cp -r rtl "$scratch/rtl"
-changed=$(grep -l -E '\bREMAP_LEVELS[[:space:]]*=[[:space:]]*8\b' -r "$scratch/rtl")
+changed=$(grep -l -E '\bREMAP_LEVELS[[:space:]]*=[[:space:]]*[0-9]+\b' -r "$scratch/rtl")
 if [ -z "$changed" ]; then
-  echo "no default REMAP_LEVELS = 8 found in the RTL"
+  echo "no default REMAP_LEVELS found in the RTL"
   echo "0 passed, 1 failed"
   exit 1
 fi
 for file in $changed; do
-  sed -i -E 's/(\bREMAP_LEVELS[[:space:]]*=[[:space:]]*)8\b/\110/' "$file"
+  sed -i -E 's/(\bREMAP_LEVELS[[:space:]]*=[[:space:]]*)[0-9]+\b/\110/' "$file"
   echo "REMAP_LEVELS = 10 in $file"
 done
 

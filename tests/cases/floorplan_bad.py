@@ -6,7 +6,8 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-OUT = os.path.join(ROOT, "build", "flow", "tests")
+FLOW = os.path.join(ROOT, os.environ.get("FLOW", os.path.join("build", "flow")))
+OUT = os.path.join(FLOW, "tests")
 
 # One slice pair, the four line stores, a withdrawn NAND2xp5 and s_axis_tvalid on the north edge
 DEF = """VERSION 5.8 ;
@@ -67,7 +68,7 @@ def main():
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     lefs = [os.path.join(platform, "lef", name) for name in (
         "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x128.lef", "fakeram_256x64.lef")]
-    withdrawn = os.path.join(ROOT, "build", "flow", "withdrawn_cells.txt")
+    withdrawn = os.path.join(FLOW, "withdrawn_cells.txt")
     command = [sys.executable, os.path.join(ROOT, "flow", "check_floorplan.py"),
                "--config", os.path.join(ROOT, "flow", "config"), "--lef", *lefs,
                "--withdrawn", withdrawn, "--synth", netlist_path,
