@@ -11,7 +11,7 @@ collapses a per-pixel blend of them, chosen by the local Gaussian value of the
 input, into a gain.
 
 The block runs at 1.0 GHz in ASAP7, is laid out flat as one level, and has
-K = ``REMAP_LEVELS`` remap levels (6 to 10, default 8) and 2K + 4 single-port
+K = ``REMAP_LEVELS`` remap levels (6 to 10, default 6) and 2K + 4 single-port
 SRAM macros. This document is the block's specification: you can build the
 reference model, the testbench and the RTL from it. What is seen at the ports,
 including every case where requests meet, is in the interface description
@@ -810,3 +810,79 @@ beat 0 of line 0 is accepted, when the stream has no bubbles and no
 backpressure (measured at K = 8 for W = 64 and W = 512). In a sustained
 stream the input buffer adds up to three cycles. The last beat of a frame
 leaves within the drain, 32 + K slots after the last flush slot.
+
+Clocks and modes
+----------------
+
+The block has one functional clock domain. In mode ``func`` (test_mode = 0,
+scan_en = 0) ``clk`` at 1.0 GHz drives every register and macro. In mode
+``shift`` (test_mode = 1, scan_en = 1) the clock mux u_clock_mux passes
+``scan_clk`` at 100 MHz to the same tree, every clock gate is open through its
+SE pin, and the SRAM wrappers hold ce_in low. The mux is an AND-OR of the two
+clocks with test_mode, which is static in each mode, so no pulse can reach the
+tree. There is no crossing between clocks inside the block.
+
+Every pipeline register sits behind an ICG cell (ltm_clock_gate) enabled by
+its unit's copy of the advance signal, so a stalled cycle clocks nothing but
+the control registers and the read capture of the SRAM wrappers.
+
+The clock enters on the west edge, passes the mux, and runs on a buffered
+trunk to the middle of the registers, where the tree starts. The macro clock
+pins hang on the register tree 15 to 25 ps ahead of their interface
+registers, because the macros need 50 ps of hold on every input. The skew
+target is 80 ps over the whole block, macro clock pins included.
+
+Floorplan
+---------
+
+The floorplan script derives the outline from the synthesized area and K. The
+core area is the cell area plus the macro area over the starting utilization
+of 52%, at an aspect of 3:1, long east-west. The 2K slice macros stand in one
+row along the north edge, slice 0 at the west end. Each slice's A is mirrored
+so that its pins face B's across a channel of 10 um, which holds the SRAM
+interface registers and their hold buffers. Each slice's datapath is placed in
+the band below its pair. S0 and S1 face each other at the west end of the
+south edge, S2 beside them, and S3 at the centre of the south edge with the
+level filter. Input, clock, reset and scan inputs are on the west edge,
+outputs and scan outputs on the east edge, and no pin is on the north or
+south edge.
+
+Macro pins are on M4 and the macros block M1 to M4, so the long buses run on
+M5 to M7. Signals use M1 to M7. The power grid has M1 and M2 rails, thin M5
+straps at a 5.4 um pitch that pick up every rail, also in the channels, and an
+M8 and M9 mesh of 1.6 um straps at a 20 um pitch over the whole block, fed from
+its M9 pins. The M5 straps cross the macros' M4 supply pins.
+
+Size
+----
+
+The size is counted on the synthesized netlist at the slow corner, with every
+register of the RTL kept and the withdrawn cells barred. The count is of all
+cells, registers included, buffers included. The first synthesis of the full
+RTL at K = 8 gave 128,953 cells, of which 34,429 registers. After the RTL was
+restaged for the clock, synthesis gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - Cells
+     - Registers
+   * - 6
+     - 113,748
+     - 27,967
+   * - 8
+     - 144,746
+     - 35,717
+   * - 10
+     - 177,835
+     - 43,549
+
+Each remap level therefore adds about 16,000 cells and two macros, and the
+rest of the block is about 17,000 cells. The plan's figure of 3,500 cells per
+level assumed that a slice holds only the level-0 work. Here each slice also
+reduces its stream into levels 1 to 3 and forms its level-1 and level-2
+Laplacians, recomputes r_k instead of storing it, and keeps about 1,600 cells
+of SRAM interface, capture and holding registers and about 1,400 flops of word
+registers beside its macros. REMAP_LEVELS is 6, the accepted value nearest to
+the planned 50,000 cells.
