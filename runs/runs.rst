@@ -1,0 +1,230 @@
+Runs
+====
+
+Each row is a run that decided something, with the commit of the RTL and
+scripts it ran on. Timing is at SS (0.63 V, 100 C) with the SDC's 5% derates
+and 30 ps setup uncertainty, before the clock tree (ideal clocks), so hold is
+given at SS only. Cells are all placed or synthesized cells, buffers included.
+Area is the standard-cell area. Overflow and DRC counts come from routing,
+which none of these runs reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - K
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - `synth-k8-first`_
+     - 60143f6, level filter in progress
+     - 8
+     - synthesis, area only
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 128,953
+     - 18,670
+   * - `synth-k8-timing`_
+     - 60143f6
+     - 8
+     - synthesis, timing-driven
+     - -1040
+     - not recorded
+     - not timed
+     - n/a
+     - n/a
+     - not recorded
+     - not recorded
+   * - `place-k8-first`_
+     - 25877e1
+     - 8
+     - detailed placement
+     - -221.4
+     - -98,060.8
+     - -7.9
+     - n/a
+     - n/a
+     - 170,460
+     - not recorded
+   * - `place-k10-first`_
+     - 25877e1
+     - 10
+     - detailed placement
+     - -245.0
+     - -138,158.4
+     - -3.0
+     - n/a
+     - n/a
+     - 206,981
+     - not recorded
+   * - `synth-restaged`_
+     - b5ec325
+     - 6, 8, 10
+     - synthesis, timing-driven
+     - -20, 0, -29
+     - -62, 0, -148
+     - not timed
+     - n/a
+     - n/a
+     - 113,748, 144,746, 177,835
+     - not recorded
+   * - `place-k6`_
+     - b5ec325
+     - 6
+     - detailed placement
+     - +32.9
+     - 0
+     - +0.3
+     - n/a
+     - n/a
+     - 114,389
+     - 19,443
+   * - `place-k10`_
+     - b5ec325
+     - 10
+     - detailed placement
+     - +41.5
+     - 0
+     - -1.3
+     - n/a
+     - n/a
+     - 181,057
+     - not recorded
+
+synth-k8-first
+--------------
+
+The first synthesis of the full RTL, at K = 8, with no constraints and every
+register kept, gave 128,953 cells, 34,429 of them registers, and 43,440 um2
+including the 24,768 um2 of macros. The plan had estimated about 50,000
+cells. The count is structural: each slice came to about 13,000 cells, of
+which about 1,600 are SRAM interface, capture and holding registers and about
+3,100 are the four remap evaluators. The specification's size section was
+corrected from this run and from `synth-restaged`_.
+
+synth-k8-timing
+---------------
+
+A timing-driven synthesis of the same RTL, with the level filter replaced by a
+stub, missed the 1.0 ns clock by 1040 ps. The worst path ran from the active
+stripe width in the configuration registers through the edge compare of the
+level-0 expand, both horizontal sums and the vertical combine into one
+register (1979 ps of arrival). Second was the reduce stage that selected the
+SRAM wrapper's read word and added three terms (-988 ps). The RTL had to be
+restaged.
+
+place-k8-first
+--------------
+
+The flow through detailed placement on the RTL before restaging, at K = 8::
+
+    make flow REMAP_LEVELS=8 THREADS=8
+
+::
+
+   worst slack max -221.4
+   tns max -98060.8
+   1303 failing ends
+   -221.4  u_config.active_height[4] -> g_slice[7].u_slice.unit_expanded[12]
+   -194.1  u_config.active_width -> g_slice.u_slice.level1_sample
+   -147.8  g_slice.u_slice.u_sram_a.capture_word -> g_slice.u_slice.fine_sample
+
+Synthesis and repair had recovered most of the synthesis estimate, but the
+paths from the active configuration registers through the edge decisions
+still failed in every slice. They set the first targets of the restaging.
+
+place-k10-first
+---------------
+
+The same RTL at K = 10 (finding 7 of the design review) placed with the same
+floorplan script, 206,981 cells, WNS -245.0 ps and TNS -138,158 ps, with the
+same failing path groups.
+
+synth-restaged
+--------------
+
+The RTL was restaged for the 800 ps stage budget (every SRAM request decoded
+one slot ahead, edge flags and field selects registered one slot ahead, the
+level-0 expand and the Laplacian unit as single sums, the active set's values
+no longer carried along pipelines, read data from a head register). Synthesis
+at SS with the withdrawn cells barred:
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - WNS before (ps)
+     - WNS after (ps)
+     - Cells before
+     - Cells after
+   * - 6
+     - -424
+     - -20
+     - 122,520
+     - 113,748
+   * - 8
+     - -582
+     - 0
+     - 155,057
+     - 144,746
+   * - 10
+     - -506
+     - -29
+     - 189,447
+     - 177,835
+
+K = 6 is the accepted value nearest 50,000 cells, so REMAP_LEVELS became 6.
+
+place-k6
+--------
+
+The flow through detailed placement at the chosen K::
+
+    make flow REMAP_LEVELS=6 THREADS=4     (2 min 3 s)
+
+::
+
+   Floorplan: 6 slices, 16852 um2 of cells, 19663 um2 of macros
+   Floorplan: core 459.270 x 153.090 um
+   Floorplan: utilization 51.9%
+   chain 0..7: 3496 or 3497 flops
+   cells: 114389
+   slvt share: 3.1%
+   worst slack max 32.9
+   tns max 0.0
+   worst slack min 0.3
+   g_slice[0].u_slice.u_remap_even.product_3[16]  927.8  895.0  32.9 (MET)
+
+Placed timing at SS, with scan flops, clock gates, 5% OCV and 30 ps
+uncertainty, meets the clock with 32.9 ps to spare, against the bound of
+about -50 ps. The worst path is the slope-times-offset multiply of a remap
+evaluator. Shift mode has 7.45 ns of slack. Hold is not judged before the
+clock tree. The picture place_k6.png shows the macro rows of this run.
+
+place-k10
+---------
+
+The restaged RTL at K = 10 placed on the same floorplan script::
+
+    make flow REMAP_LEVELS=10 THREADS=4    (2 min 43 s)
+
+::
+
+   Floorplan: 10 slices, 26498 um2 of cells, 30899 um2 of macros
+   Floorplan: core 575.100 x 191.700 um
+   Floorplan: utilization 52.1%
+   cells: 181057
+   worst slack max 41.5
+   tns max 0.0
+
+The slice row of 20 macros fits the 575 um core, and timing is met, so the
+floorplan holds at the top of the accepted range (finding 7).
