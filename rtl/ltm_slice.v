@@ -444,6 +444,30 @@ module ltm_slice #(
 
     assign level0_odd_due = level0_odd_asked_3;
 
+    // Request registers
+    reg       level0_pair_read;
+    reg       level0_odd_read;
+    reg       level0_pair_store;
+    reg       level0_odd_store;
+    reg       level2_read;
+    reg       level2_store;
+    reg [7:0] memory_a_address_q;
+    reg       fine_row_store;
+    reg       expand_read;
+    reg       level1_pair_read;
+    reg       level1_pair_store;
+    reg       level1_odd_read;
+    reg       level1_odd_store;
+    reg       middle_row_store;
+    reg       coarse_row_store;
+    reg       fine_read_level1;
+    reg       fine_read_level2;
+    reg       coarse_a_level1;
+    reg       coarse_a_level2;
+    reg       coarse_b_level1;
+    reg       coarse_b_read;
+    reg [7:0] memory_b_address_q;
+
     always @(posedge pipe_clock) begin
         level0_odd_asked_1 <= level0_odd_read;
         level0_odd_asked_2 <= level0_odd_asked_1;
@@ -1525,30 +1549,6 @@ module ltm_slice #(
                                       | ({8{ahead_fine_read_level1 | ahead_fine_read_level2}} & ahead_fine_read_address)
                                       | ({8{ahead_coarse_a_level1 | ahead_coarse_a_level2}} & ahead_coarse_a_address)
                                       | ({8{ahead_coarse_b_read}} & ahead_coarse_b_address);
-
-    // Request registers
-    reg       level0_pair_read;
-    reg       level0_odd_read;
-    reg       level0_pair_store;
-    reg       level0_odd_store;
-    reg       level2_read;
-    reg       level2_store;
-    reg [7:0] memory_a_address_q;
-    reg       fine_row_store;
-    reg       expand_read;
-    reg       level1_pair_read;
-    reg       level1_pair_store;
-    reg       level1_odd_read;
-    reg       level1_odd_store;
-    reg       middle_row_store;
-    reg       coarse_row_store;
-    reg       fine_read_level1;
-    reg       fine_read_level2;
-    reg       coarse_a_level1;
-    reg       coarse_a_level2;
-    reg       coarse_b_level1;
-    reg       coarse_b_read;
-    reg [7:0] memory_b_address_q;
 
     always @(posedge pipe_clock) begin
         if (reset) begin
