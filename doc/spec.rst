@@ -853,6 +853,15 @@ straps at a 5.4 um pitch that pick up every rail, also in the channels, and an
 M8 and M9 mesh of 1.6 um straps at a 20 um pitch over the whole block, fed from
 its M9 pins. The M5 straps cross the macros' M4 supply pins.
 
+The late kit release withdraws every cell below 1x drive, FILLERxp5 among
+them, and no other filler is one site wide. The frozen layout therefore uses
+no withdrawn cell at all: synthesis, sizing, the clock tree and hold repair
+bar them, and the rows are legalized so that every gap between cells is an
+even number of sites, which two-site fillers close. Where a stretch of row
+would hold an odd number of odd-width cells, one of them is swapped for a
+same-function cell one site wider or narrower. The layout check fails on any
+withdrawn cell and on any one-site gap.
+
 Size
 ----
 
