@@ -43,8 +43,9 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # Keep the clock gates instantiated in the RTL, also those that are always enabled
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
-# Build
-synthesize -effort $::env(SYNTH_EFFORT)
+# Build, and keep the inner stages that guide the equivalence check
+file delete -force $::env(SYNTH_STAGES)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 file mkdir [file dirname $::env(SYNTH_NETLIST)]
 report_results
 report_cell_usage > [file rootname $::env(SYNTH_NETLIST)].cells.txt

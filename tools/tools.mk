@@ -3,3 +3,8 @@
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_RUN = gatesyn $(SYNTH_SCRIPT)
 PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
+EQUIV_RUN = tools/equivalence.sh
+EQUIV_BUDGET = 900
+
+# Four-state simulation of a file list, with --gates ahead of it for a netlist
+SIM4_RUN = tools/sim4.sh
