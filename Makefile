@@ -1,17 +1,21 @@
 # Tone mapper build
 
-REMAP_LEVELS ?= 8
+REMAP_LEVELS ?= 6
 THREADS ?= 8
-RTL_LIST ?= $(if $(wildcard rtl/files.f),rtl/files.f,build/flow/design_files.f)
+# The default K builds in build/flow, which sign-off reads, and a K given on the command line in a folder of its own
+FLOW ?= build/flow$(if $(filter file,$(origin REMAP_LEVELS)),,-k$(REMAP_LEVELS))
+RTL_LIST ?= $(if $(wildcard rtl/files.f),rtl/files.f,$(FLOW)/design_files.f)
 
 include flow/config
 include tools/tools.mk
 
+TOP = ltm
 SDC = constraints/ltm.sdc
-SYNTH_NETLIST = build/synth/synth.v
-FLOW = build/flow
+SYNTH_NETLIST = $(FLOW)/synth.v
+SYNTH_STAGES = $(FLOW)/synth_stages
 WITHDRAWN_LIST = $(FLOW)/withdrawn_cells.txt
 SCAN_REPORT = $(FLOW)/scan_chains.txt
+PLACE_REPORTS = $(FLOW)/place_func.rpt $(FLOW)/place_shift.rpt
 SYNTH_LIBS = $(call cell_libs,$(SYNTH_VT),SS)
 rtl_entries = $(if $(wildcard $(RTL_LIST)),$(shell sed -e 's://.*::' -e 's:\#.*::' $(RTL_LIST) | grep -v '^ *[-+]'))
 RTL_FILES = $(foreach file,$(rtl_entries),$(if $(wildcard $(file)),$(file),$(dir $(RTL_LIST))$(file)))
@@ -19,7 +23,8 @@ RTL_FILES = $(foreach file,$(rtl_entries),$(if $(wildcard $(file)),$(file),$(dir
 unexport stamp stage cell_libs rtl_entries
 .SECONDARY:
 
-.PHONY: synth floorplan place cts grt route flow check-floorplan clean FORCE
+.PHONY: synth floorplan place cts grt route flow gds picture layout check-design check-floorplan check-final skew \
+    equiv check-equiv-bad early ci ci-signoff ci-flow signoff clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW)/3_pdn.odb
@@ -27,7 +32,7 @@ place: $(FLOW)/4_place.odb
 cts: $(FLOW)/5_cts.odb
 grt: $(FLOW)/6_grt.odb
 route: $(FLOW)/6_final.def
-flow: $(FLOW)/place_func.rpt $(FLOW)/place_shift.rpt
+flow: $(PLACE_REPORTS)
 
 # Stamp a step's inputs by content: the file changes only when a sum or a setting does
 define stamp
@@ -63,10 +68,12 @@ $(SYNTH_NETLIST): $(FLOW)/synth.sum
 	@mkdir -p $(@D)
 	@$(SYNTH_RUN) > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
 	@grep -h "^cells\|^registers\|^area" $(@:.v=.log)
+	@awk 'NF == 3 && $$1 ~ /^[0-9]+$$/ && $$2 ~ /^[0-9.]+$$/ && $$3 != "cells" { all += $$1; if ($$3 !~ /^(BUF|TIE)/) logic += $$1 } \
+	    END { printf "cells by kind: %d in all, %d without buffers and ties\n", all, logic }' $(@:.v=.cells.txt)
 
 # Floorplan, scan flops and power grid
 $(FLOW)/1_floorplan.sum: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(SDC) flow/floorplan.tcl,$(FLOORPLAN_VARS))
+	$(call stamp,$(SYNTH_NETLIST) $(SDC) flow/floorplan.tcl flow/read_constraints.tcl,$(FLOORPLAN_VARS))
 $(FLOW)/1_floorplan.odb: $(FLOW)/1_floorplan.sum
 	$(call stage,,floorplan.tcl)
 	@grep "^Floorplan:" $(@:.odb=.log)
@@ -83,27 +90,27 @@ $(FLOW)/3_pdn.odb: $(FLOW)/3_pdn.sum
 
 # Placement, scan stitching and repair
 $(FLOW)/4_place.sum: $(FLOW)/3_pdn.odb FORCE
-	$(call stamp,$< $(SDC) $(WITHDRAWN_LIST) flow/place.tcl flow/scan_stitch.tcl,$(PLACE_VARS) $(SCAN_VARS) BARRED_CELLS)
+	$(call stamp,$< $(SDC) $(WITHDRAWN_LIST) flow/place.tcl flow/scan_stitch.tcl flow/read_constraints.tcl,$(PLACE_VARS) $(SCAN_VARS) BARRED_CELLS)
 $(FLOW)/4_place.odb: $(FLOW)/4_place.sum
 	$(call stage,$(FLOW)/3_pdn.odb,place.tcl)
 	@cat $(SCAN_REPORT)
 
 # Clock tree, trunk and repair at both corners
 $(FLOW)/5_cts.sum: $(FLOW)/4_place.odb FORCE
-	$(call stamp,$< $(SDC) $(WITHDRAWN_LIST) flow/cts.tcl flow/even_sites.tcl,$(CTS_VARS) $(PLACE_VARS) BARRED_CELLS)
+	$(call stamp,$< $(SDC) $(WITHDRAWN_LIST) flow/cts.tcl flow/even_sites.tcl flow/macro_registers.tcl flow/read_constraints.tcl,$(CTS_VARS) $(PLACE_VARS) BARRED_CELLS)
 $(FLOW)/5_cts.odb: $(FLOW)/5_cts.sum
 	$(call stage,$(FLOW)/4_place.odb,cts.tcl)
 
 # Global and detailed routing, with fill
 $(FLOW)/6_grt.sum: $(FLOW)/5_cts.odb FORCE
-	$(call stamp,$< $(SDC) $(WITHDRAWN_LIST) flow/route.tcl flow/even_sites.tcl,$(ROUTE_VARS) BARRED_CELLS)
+	$(call stamp,$< $(SDC) $(WITHDRAWN_LIST) flow/route.tcl flow/even_sites.tcl flow/macro_registers.tcl flow/read_constraints.tcl,$(ROUTE_VARS) $(CTS_VARS) BARRED_CELLS)
 $(FLOW)/6_grt.odb: ROUTE_STEP = global
 $(FLOW)/6_grt.odb: $(FLOW)/6_grt.sum
 	$(call stage,$(FLOW)/5_cts.odb,route.tcl)
 	@grep -h "^worst slack\|^tns\|overflow" $(@:.odb=.log) | tail -6
 
 $(FLOW)/7_route.sum: $(FLOW)/6_grt.odb FORCE
-	$(call stamp,$< $(SDC) flow/route.tcl,$(ROUTE_VARS))
+	$(call stamp,$< $(SDC) $(WITHDRAWN_LIST) flow/route.tcl flow/even_sites.tcl flow/read_constraints.tcl,$(ROUTE_VARS) BARRED_CELLS)
 $(FLOW)/7_route.odb: ROUTE_STEP = detailed
 $(FLOW)/7_route.odb: $(FLOW)/7_route.sum
 	$(call stage,$(FLOW)/6_grt.odb,route.tcl)
@@ -112,12 +119,66 @@ $(FLOW)/7_route.odb: $(FLOW)/7_route.sum
 $(FLOW)/6_final.def: $(FLOW)/7_route.odb
 	cp $(FLOW)/7_route.def $@
 
+# GDS with the kit's cell layouts; the SRAM abstracts have none
+$(FLOW)/6_final.gds: $(FLOW)/6_final.def flow/gds.py
+	python3 flow/gds.py --def $< --top $(TOP) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --empty 'fakeram_.*' --out $@ > $(@:.gds=_gds.log) 2>&1 \
+	    || { tail -20 $(@:.gds=_gds.log); exit 1; }
+	@tail -1 $(@:.gds=_gds.log)
+gds: $(FLOW)/6_final.gds
+
+# Pictures of the layout for the documents
+runs/layout.png: $(FLOW)/6_final.gds $(FLOW)/6_final.def flow/picture.py
+	@mkdir -p $(@D)
+	python3 flow/picture.py --gds $< --def $(FLOW)/6_final.def --macro-lef $(MACRO_LEFS) --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	    --out runs/layout.png:1600 runs/layout_small.png:600
+picture: runs/layout.png
+layout: gds picture
+
+# Clock skew at both corners, from the routed layout
+skew: $(FLOW)/7_route.odb
+	@for corner in slow fast; do \
+	    SKEW_DB=$< SKEW_CORNER=$$corner SIGNOFF_MODE=func $(PNR_RUN) flow/skew.tcl > $(FLOW)/skew_$$corner.log 2>&1; \
+	    status=$$?; grep "^PASS\|^FAIL\|^skew\|^Error" $(FLOW)/skew_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
+# Floorplan, scan and layout targets of the routed and filled design
+check-final: $(FLOW)/6_final.def
+	python3 tests/cases/floorplan_bad.py
+	python3 flow/check_floorplan.py --config flow/config --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --withdrawn $(WITHDRAWN_LIST) --synth $(SYNTH_NETLIST) \
+	    --floorplan $(FLOW)/1_floorplan.def --placed $(FLOW)/4_place.def --final $(FLOW)/6_final.def
+
+# Whole sign-off from the RTL to GDS, then the project's own checks
+# Other checks join by OWN_CHECKS += TARGET. A whole run at 170,000 cells needs much memory, so it takes fewer cores.
+OWN_CHECKS = check-final skew
+SIGNOFF_JOBS = 4
+signoff: $(FLOW)/6_final.gds
+	@mkdir -p build/signoff
+	@signoff run signoff/ltm.toml -j $(SIGNOFF_JOBS) --out build/signoff/ltm > build/signoff/ltm.log 2>&1; cat build/signoff/ltm.log
+	@failed=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "$$check failed"; failed=$$((failed + 1)); }; done; \
+	verdict=$$(tail -n 1 build/signoff/ltm.log | cut -d' ' -f1,2); \
+	echo "sign-off: $$verdict, $$failed of the project's own checks failed"; \
+	[ $$failed -eq 0 ] && { [ "$$verdict" = "SIGNOFF PASS" ] || [ "$$verdict" = "SIGNOFF OPEN" ]; }
+
 # Reports at the slow corner, one for each mode
-$(FLOW)/place_%.sum: $(FLOW)/4_place.odb FORCE
-	$(call stamp,$< $(SDC) flow/report.tcl,)
-$(FLOW)/place_%.rpt: $(FLOW)/place_%.sum
-	@REPORT_DB=$(FLOW)/4_place.odb SIGNOFF_MODE=$* $(PNR_RUN) flow/report.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+$(PLACE_REPORTS:.rpt=.sum): $(FLOW)/place_%.sum: $(FLOW)/4_place.odb FORCE
+	$(call stamp,$< $(SDC) flow/report.tcl flow/read_constraints.tcl,)
+$(PLACE_REPORTS): $(FLOW)/place_%.rpt: $(FLOW)/place_%.sum
+	@REPORT_DB=$(FLOW)/4_place.odb SIGNOFF_MODE=$* $(if $(filter func,$*),REPORT_PATHS=$(FLOW)/paths_for_rtl.txt) \
+	    $(PNR_RUN) flow/report.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 	@echo "$@:"; grep "^cells\|^slvt\|^worst slack\|^tns" $@
+
+# Constraints, macros and supplies of the placed design in each mode, after the check is seen to fail on bad ones
+check-design: $(FLOW)/4_place.odb
+	python3 tests/cases/design_bad.py
+	@for mode in func shift; do \
+	    echo "design check, mode $$mode"; \
+	    CHECK_DEF=$(FLOW)/4_place.def SIGNOFF_MODE=$$mode $(PNR_RUN) flow/check_design.tcl > $(FLOW)/check_$$mode.log 2>&1; \
+	    status=$$?; grep "^PASS\|^FAIL\|^Error\|items" $(FLOW)/check_$$mode.log; \
+	    [ $$status -eq 0 ] || { tail -5 $(FLOW)/check_$$mode.log; exit 1; }; \
+	done
 
 # Floorplan and scan targets, after the check is seen to fail on a bad floorplan
 check-floorplan: $(FLOW)/4_place.odb
@@ -126,5 +187,68 @@ check-floorplan: $(FLOW)/4_place.odb
 	    --withdrawn $(WITHDRAWN_LIST) --synth $(SYNTH_NETLIST) \
 	    --floorplan $(FLOW)/1_floorplan.def --placed $(FLOW)/4_place.def
 
+# Equivalence of the placed netlist with the RTL, scan held off and scan outputs taken off
+$(FLOW)/equiv/placed.v: $(FLOW)/4_place.odb
+	@mkdir -p $(@D)
+	@NETLIST_DB=$< NETLIST_FILE=$@ NETLIST_DROP_PORTS='scan_out*' $(PNR_RUN) flow/write_netlist.tcl > $(@:.v=.log) 2>&1 \
+	    || { tail -20 $(@:.v=.log); exit 1; }
+$(FLOW)/equiv/passed: $(FLOW)/equiv/placed.v $(SYNTH_NETLIST)
+	@rm -f $@
+	$(EQUIV_RUN) $< $(FLOW)/equiv
+	@touch $@
+equiv: $(FLOW)/equiv/passed
+
+# Equivalence of a netlist with one gate changed, which must fail; it takes about a quarter of an hour, so CI leaves it out
+check-equiv-bad: $(FLOW)/equiv/placed.v
+	python3 tests/cases/equiv_bad.py
+
+# Constraints and taps of the placed design, before the clock tree
+early: $(FLOW)/4_place.odb
+	$(call signoff_run,build/signoff/early,--early $(FLOW)/4_place.def,SIGNOFF PARTIAL)
+
+# Sign-off run held to the verdict that its last line must give, with no failed check
+define signoff_run
+	@mkdir -p $(dir $(1))
+	@echo "signoff $(2)"
+	@signoff run signoff/ltm.toml -j $(THREADS) $(2) --out $(1) > $(1).log 2>&1; status=$$?; cat $(1).log; \
+	    if grep -q '^FAIL' $(1).log || [ "$$(tail -n 1 $(1).log | cut -d' ' -f1,2)" != "$(3)" ]; then \
+	        echo "signoff: expected $(3) with no FAIL (exit $$status)"; exit 1; fi
+endef
+
+# Scan shift and reset X checks
+# Set SCAN_DB to a later stage's database, or to a copy while the flow is being rebuilt.
+SCAN_DB ?= $(FLOW)/4_place.odb
+SCAN_CHAIN_REPORT ?= $(SCAN_REPORT)
+SCAN_NETLIST = build/scan/$(notdir $(SCAN_DB:.odb=.v))
+XPROP_NETLIST ?= $(SYNTH_NETLIST)
+.PHONY: scan-shift xprop
+
+$(SCAN_NETLIST): $(SCAN_DB) flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	@NETLIST_DB=$< NETLIST_FILE=$@ $(PNR_RUN) flow/write_netlist.tcl > $(@:.v=.log) 2>&1 \
+	    || { tail -20 $(@:.v=.log); exit 1; }
+scan-shift: $(SCAN_NETLIST)
+	tb/scan/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAIN_REPORT) $(SCAN_NETLIST:.v=)
+
+xprop: $(XPROP_NETLIST)
+	tb/xprop/reset_xprop.sh --rtl $(RTL_LIST) --gates $(XPROP_NETLIST) --work build/xprop
+
+# Continuous integration
+# The integrator adds checks to CI_SIGNOFF_CHECKS as they become ready.
+CI_SIGNOFF_CHECKS = lock,design,bench
+CI_STEPS = ci-signoff ci-flow equiv early check-floorplan
+ci-signoff:
+	$(call signoff_run,build/signoff/ci-bench,--only $(CI_SIGNOFF_CHECKS),SIGNOFF PARTIAL)
+ci-flow: $(PLACE_REPORTS) check-design
+ci:
+	@start=$$(date +%s); passed=0; \
+	for step in $(CI_STEPS); do \
+	    begin=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed after $$(( $$(date +%s) - begin )) s"; \
+	        echo "$$passed passed, 1 failed"; exit 1; }; \
+	    echo "ci: $$step passed in $$(( $$(date +%s) - begin )) s"; passed=$$((passed + 1)); \
+	done; \
+	echo "ci: all steps in $$(( $$(date +%s) - start )) s"; echo "$$passed passed, 0 failed"
+
 clean:
-	rm -rf build/synth $(FLOW)
+	rm -rf $(FLOW)

@@ -8,7 +8,8 @@ foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
     read_liberty -corner fast $lib
 }
 read_db $::env(PREVIOUS_DB)
-read_sdc $::env(SDC)
+source [file join [file dirname [info script]] read_constraints.tcl]
+read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] even_sites.tcl]
 source [file join [file dirname [info script]] macro_registers.tcl]
@@ -127,49 +128,11 @@ report_cts
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Time the tree without the idle clock port
-# The other mode's clock port has a budget that would reach the clock pins through the mux, so it is cut while the tree is timed.
-set clock_name [get_name [lindex [all_clocks] 0]]
-set idle_clock [expr {$clock_name eq "clk" ? "scan_clk" : "clk"}]
-set_disable_timing [get_ports $idle_clock]
-set lead_corner $::env(SKEW_LEAD_CORNER)
-
 # Clock each macro ahead of its interface registers
-# The builder gives each macro a leaf buffer of its own, balanced with the registers. The macros need 50 ps of hold on
-# every input, so each leaf buffer's input moves up the tree, one level at a time, until the macro leads by CTS_MACRO_LEAD.
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set times {}
-    foreach register [macro_registers $inst] {
-        set time [clock_latency $clock_name [get_pins "[$register getName]/CLK"] $lead_corner]
-        if {$time ne ""} {
-            lappend times $time
-        }
-    }
-    if {![llength $times]} {
-        error "[$inst getName] has no clocked interface registers"
-    }
-    set registers [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set clock_pin [$inst findITerm clk]
-    set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
-    set lead [expr {$registers - [clock_latency $clock_name [get_pins "[$inst getName]/clk"] $lead_corner]}]
-    set moves 0
-    while {$lead < $::env(CTS_MACRO_LEAD) - $::env(CTS_MACRO_LEAD_TOLERANCE)} {
-        if {[llength [[$clock_pin getNet] getITerms]] != 2} {
-            error "[$inst getName] shares its leaf net [[$clock_pin getNet] getName]"
-        }
-        set input [$leaf findITerm A]
-        set parent [[[$input getNet] getFirstOutput] getInst]
-        if {![regexp {^BUF} [[$parent getMaster] getName]] || [$parent getName] in [lmap buffer $trunk { $buffer getName }]} break
-        set above [[$parent findITerm A] getNet]
-        $input disconnect
-        $input connect $above
-        incr moves
-        set lead [expr {$registers - [clock_latency $clock_name [get_pins "[$inst getName]/clk"] $lead_corner]}]
-    }
-    puts [format "Clock tree: %s leads %d registers by %.1f ps, %d levels up" [$inst getName] [llength $times] $lead $moves]
-}
-unset_disable_timing [get_ports $idle_clock]
+set clock_name [get_name [lindex [all_clocks] 0]]
+set lead_corner $::env(SKEW_LEAD_CORNER)
+set trunk_names [lmap buffer $trunk { $buffer getName }]
+tune_macro_leads $clock_name $lead_corner $trunk_names
 
 # Keep the tree as it stands through repair
 set clock_nets [lmap net [$block getNets] { if {[$net getSigType] eq "CLOCK"} { $net getName } else continue }]
@@ -181,14 +144,18 @@ legalize_on_even_sites
 
 # Count port budgets from the tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_constraints
 estimate_parasitics -placement
 report_clock_skew -digits 1 -corner slow
 report_clock_skew -digits 1 -corner fast
 
-# Give scan_en and test_mode buffer trees, then repair setup and hold at both corners
+# Give scan_en and test_mode buffer trees, then repair setup at both corners
 repair_design -case_ports
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+legalize_on_even_sites
+
+# Set the macro leads again before hold is repaired, since repair and legalization moved the leaf buffers
+tune_macro_leads $clock_name $lead_corner $trunk_names
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -hold_missed_only
 legalize_on_even_sites
 check_placement -verbose

@@ -19,11 +19,93 @@ proc pad_odd_cells {{sites 1}} {
     set_placement_padding -masters $::env(TAP_CELL) -left $sites -right $sites
 }
 
-# Widen one odd cell of a stretch by a site, keeping its function
-set ::parity_swaps {BUFx2 BUFx3 BUFx4 BUFx4f INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 SDFHx1 SDFHx2}
+# List for each cell the cells of its family and threshold whose width differs by an odd number of sites
+# Wider ones come first, then narrower ones, each by the least change. Barred and withdrawn cells are left out, and so are
+# changes of more than three sites, which would move the drive too far.
+proc parity_partners {} {
+    if {[info exists ::parity_partners]} {
+        return $::parity_partners
+    }
+    set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+    set withdrawn [split [string trim [read [open $::env(WITHDRAWN_LIST)]]] "\n"]
+    set families {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {[$master getType] ne "CORE" || ![regexp {^([A-Z0-9]+?)x[0-9p]+f?(_.*)$} $name -> family flavour]} continue
+            if {$name in $withdrawn} continue
+            set barred 0
+            foreach pattern $::env(BARRED_CELLS) {
+                if {[string match $pattern $name]} {
+                    set barred 1
+                }
+            }
+            if {!$barred} {
+                dict lappend families $family$flavour [list $name [expr {[$master getWidth] / $site}]]
+            }
+        }
+    }
+    set ::parity_partners {}
+    dict for {family members} $families {
+        foreach member $members {
+            lassign $member name width
+            set wider {}
+            set narrower {}
+            foreach other $members {
+                set delta [expr {[lindex $other 1] - $width}]
+                if {$delta % 2 == 0 || abs($delta) > 3} continue
+                if {$delta > 0} {
+                    lappend wider [list [lindex $other 0] $delta]
+                } else {
+                    lappend narrower [list [lindex $other 0] $delta]
+                }
+            }
+            dict set ::parity_partners $name [concat [lsort -integer -index 1 $wider] [lsort -integer -decreasing -index 1 $narrower]]
+        }
+    }
+    return $::parity_partners
+}
+
+# Swap one cell of a stretch for a partner of the other width parity, within the free sites, and return the change
+# Clock cells and cells under dont_touch keep their size, and flops are taken last.
+proc swap_parity {loose free} {
+    set partners [parity_partners]
+    set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+    set others {}
+    set flops {}
+    foreach cell $loose {
+        set inst [lindex $cell 2]
+        set name [[$inst getMaster] getName]
+        if {![dict exists $partners $name] || [$inst isDoNotTouch]} continue
+        set clocked 0
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+                set clocked 1
+            }
+        }
+        if {$clocked} continue
+        if {[string match SDFH* $name]} {
+            lappend flops $cell
+        } else {
+            lappend others $cell
+        }
+    }
+    foreach pass {wider narrower} {
+        foreach cell [concat $others $flops] {
+            set inst [lindex $cell 2]
+            foreach partner [dict get $partners [[$inst getMaster] getName]] {
+                lassign $partner name delta
+                if {($pass eq "wider") != ($delta > 0) || $delta * $site > $free} continue
+                $inst swapMaster [[ord::get_db] findMaster $name]
+                return [list $inst $delta]
+            }
+        }
+    }
+    return {}
+}
 
 # Place the cells of each stretch between fixed cells so that every gap is an even number of sites, and return the
-# cells that found no room there. A stretch that holds an odd number of odd-width cells gets one of them widened.
+# cells that found no room there. A stretch that holds an odd number of odd-width cells gets one cell resized.
 proc place_on_even_sites {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -88,52 +170,17 @@ proc place_on_even_sites {} {
                     set total [expr {$total - [lindex $smallest 1]}]
                 }
 
-                # Make the count of odd-width cells even, by widening one or else by sending one away
+                # Make the count of odd-width cells even, by swapping one cell for a like one or else by sending one away
                 set odd [lmap cell $loose { if {([lindex $cell 1] / $site) % 2} { set cell } else continue }]
                 if {[llength $odd] % 2} {
-                    set done 0
-                    if {$total + $site <= $high - $low} {
-                        set flops {}
-                        set others {}
-                        foreach cell $odd {
-                            if {[string match SDFH* [[[lindex $cell 2] getMaster] getName]]} {
-                                lappend flops $cell
-                            } else {
-                                lappend others $cell
-                            }
-                        }
-                        foreach cell [concat $others $flops] {
-                            set inst [lindex $cell 2]
-                            if {![regexp {^([A-Za-z0-9]+)(_.*)$} [[$inst getMaster] getName] -> base suffix]} continue
-                            if {![dict exists $::parity_swaps $base]} continue
-                            set wider [$db findMaster [dict get $::parity_swaps $base]$suffix]
-                            if {$wider eq "NULL"} continue
-                            $inst swapMaster $wider
-                            set index [lsearch -exact $loose $cell]
-                            lset loose $index 1 [$wider getWidth]
-                            incr total $site
-                            incr widened
-                            set done 1
-                            break
-                        }
-                    }
-                    # Otherwise narrow an even-width cell by a site
-                    if {!$done} {
-                        dict for {narrow wide} $::parity_swaps {
-                            foreach cell $loose {
-                                set inst [lindex $cell 2]
-                                if {![regexp {^([A-Za-z0-9]+)(_.*)$} [[$inst getMaster] getName] -> base suffix] || $base ne $wide} continue
-                                set narrower [$db findMaster $narrow$suffix]
-                                if {$narrower eq "NULL"} continue
-                                $inst swapMaster $narrower
-                                lset loose [lsearch -exact $loose $cell] 1 [$narrower getWidth]
-                                incr total -$site
-                                incr widened
-                                set done 1
-                                break
-                            }
-                            if {$done} break
-                        }
+                    set swap [swap_parity $loose [expr {$high - $low - $total}]]
+                    set done [llength $swap]
+                    if {$done} {
+                        lassign $swap inst delta
+                        set index [lsearch -exact -index 2 $loose $inst]
+                        lset loose $index 1 [[$inst getMaster] getWidth]
+                        incr total [expr {$delta * $site}]
+                        incr widened
                     }
 
                     # Otherwise hand the smallest odd cell on to the next stretch of the row
@@ -165,12 +212,13 @@ proc place_on_even_sites {} {
                     lset plan $index 0 $new
                     set limit $new
                 }
+                # Compare with the cell's present place, since swapMaster shifts a flipped cell by its change of width
                 foreach entry $plan {
-                    lassign $entry new width inst x
+                    lassign $entry new width inst
                     if {$new < $low} {
                         error "stretch at y = $y from $low has no room for [$inst getName]"
                     }
-                    if {$new != $x} {
+                    if {$new != [lindex [$inst getLocation] 0]} {
                         $inst setLocation $new $y
                         incr moved
                     }
@@ -181,7 +229,7 @@ proc place_on_even_sites {} {
             lappend homeless [lindex $cell 2]
         }
     }
-    puts "Even gaps: $moved cells moved, $widened resized by a site, [llength $homeless] without room in their stretch"
+    puts "Even gaps: $moved cells moved, $widened resized for an even stretch, [llength $homeless] without room in their stretch"
     return $homeless
 }
 

@@ -10,7 +10,8 @@ foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
 }
 read_verilog $::env(SYNTH_NETLIST)
 link_design ltm
-read_sdc $::env(SDC)
+source [file join [file dirname [info script]] read_constraints.tcl]
+read_constraints
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -99,10 +100,31 @@ set x [expr {$x + $store_width}]
 place_macro -macro_name [[dict get $store_macros 2] getName] -location [list $x $south] -orientation MY
 set x [expr {$core_left + round(($core_width - $store_width) / 2 / $site_width) * $site_width}]
 place_macro -macro_name [[dict get $store_macros 3] getName] -location [list $x $south] -orientation R0
+
+# Pull back into the core each macro that place_macro snapped past its edge
+# place_macro rounds a macro to the nearest spot that puts its pins on tracks, which can be one track outside the core.
+# The macro moves by whole track pitches of its pin layer, so its pins stay on tracks.
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus FIRM
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set layer ""
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] ni {POWER GROUND} && [llength [$term getMPins]]} {
+            set layer [[lindex [[lindex [$term getMPins] 0] getGeometry] 0] getTechLayer]
+            break
+        }
     }
+    lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count pitch
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    if {[$box yMax] > [$core yMax]} {
+        set y [expr {$y - int(ceil(double([$box yMax] - [$core yMax]) / $pitch)) * $pitch}]
+    } elseif {[$box yMin] < [$core yMin]} {
+        set y [expr {$y + int(ceil(double([$core yMin] - [$box yMin]) / $pitch)) * $pitch}]
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
 }
 
 # Cut the rows around the macros and insert taps

@@ -4,7 +4,8 @@ foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
 read_db $::env(PREVIOUS_DB)
-read_sdc $::env(SDC)
+source [file join [file dirname [info script]] read_constraints.tcl]
+read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Infer no clock-gating checks on plain gates, as sign-off does not.

@@ -9,10 +9,12 @@ foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
 }
 read_db $::env(PREVIOUS_DB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+source [file join [file dirname [info script]] read_constraints.tcl]
+read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::sta_gated_clock_checks_enabled 0
 source [file join [file dirname [info script]] even_sites.tcl]
+source [file join [file dirname [info script]] macro_registers.tcl]
 
 # Bar withdrawn cells and cells that no step may pick
 set barred [split [string trim [read [open $::env(WITHDRAWN_LIST)]]] "\n"]
@@ -42,9 +44,22 @@ if {$::env(ROUTE_STEP) eq "global"} {
     set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
     global_route -congestion_report_file [file rootname $::env(STAGE_DB)]_congestion.rpt -verbose
 
-    # Repair setup and hold on the global routes, then route again around the moved cells
+    # Repair setup on the global routes
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+    legalize_on_even_sites
+
+    # Set the macro leads again before hold is repaired, since repair and legalization moved the leaf buffers
+    # The leads are judged on placement estimates with clock wires priced as in the tree step, because the global
+    # routes of a moved leaf are stale and gave leads far from those of the routed layout.
+    set trunk_names [lmap inst [[ord::get_db_block] getInsts] {
+        if {[string match clock_trunk_* [$inst getName]]} { $inst getName } else continue
+    }]
+    set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+    tune_macro_leads [get_name [lindex [all_clocks] 0]] $::env(SKEW_LEAD_CORNER) $trunk_names
+
+    # Repair hold, then route again around the moved cells
+    estimate_parasitics -global_routing
     repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -hold_missed_only
     legalize_on_even_sites
     global_route -congestion_report_file [file rootname $::env(STAGE_DB)]_congestion.rpt -verbose

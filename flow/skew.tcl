@@ -11,7 +11,8 @@ if {![file readable $::env(SKEW_DB)]} {
 }
 read_db $::env(SKEW_DB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+source [file join [file dirname [info script]] read_constraints.tcl]
+read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] macro_registers.tcl]
 set ::sta_gated_clock_checks_enabled 0
@@ -89,6 +90,12 @@ set earliest [tcl::mathfunc::min {*}$all]
 set latest [tcl::mathfunc::max {*}$all]
 set spread [expr {$latest - $earliest}]
 set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+set register_times [lsort -real [dict values $latencies]]
+set first [lindex [dict keys $latencies] [lsearch -real [dict values $latencies] [lindex $register_times 0]]]
+set last [lindex [dict keys $latencies] [lsearch -real [dict values $latencies] [lindex $register_times end]]]
+puts [format "skew %s: registers from %.1f ps (%s) to %.1f ps (%s), macros from %.1f to %.1f ps" $corner \
+    [lindex $register_times 0] $first [lindex $register_times end] $last \
+    [tcl::mathfunc::min {*}[dict values $macro_latencies]] [tcl::mathfunc::max {*}[dict values $macro_latencies]]]
 verdict [expr {$spread <= $::env(SKEW_LIMIT)}] \
     [format "skew %s: latency %.1f to %.1f ps, mean %.1f ps at the registers, spread %.1f ps over all sinks, limit %s ps" \
          $corner $earliest $latest $mean $spread $::env(SKEW_LIMIT)]

@@ -4,7 +4,7 @@ include = "signoff/ltm.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/synth.v"
+synth = "build/flow/synth.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
