@@ -234,8 +234,8 @@ xprop: $(XPROP_NETLIST)
 	tb/xprop/reset_xprop.sh --rtl $(RTL_LIST) --gates $(XPROP_NETLIST) --work build/xprop
 
 # Continuous integration
-# The integrator adds checks to CI_SIGNOFF_CHECKS as they become ready.
-CI_SIGNOFF_CHECKS = lock,design,bench
+# Mutants joined once the bench passed
+CI_SIGNOFF_CHECKS = lock,design,bench,mutants
 CI_STEPS = ci-signoff ci-flow equiv early check-floorplan
 ci-signoff:
 	$(call signoff_run,build/signoff/ci-bench,--only $(CI_SIGNOFF_CHECKS),SIGNOFF PARTIAL)

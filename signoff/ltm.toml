@@ -3,10 +3,13 @@
 include = "signoff/ltm.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$flow/synth.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 # Functional and scan shift modes from one SDC
 [[mode]]
