@@ -286,13 +286,17 @@ def case_irregular(count):
     lines[10] = [lines[10][0]._replace(last=True)]
     events += flatten(lines[:40])
 
+    # complete the last line by a frame start in mid-line, so the frame ends normally
+    lines = frame_lines(natural(128, 64, 904))
+    events += flatten(lines[:63]) + lines[63][:9]
+
     # send a late TLAST on the last line, then idle beats
     lines = frame_lines(natural(128, 64, 903))
     lines[63][-1] = lines[63][-1]._replace(last=False)
     lines[63] += [Beat(int(w), last=i == 2) for i, w in enumerate(rng.integers(0, 1 << 32, 3))]
     events += flatten(lines) + idle_beats(rng, 4)
     return events, "idle beats, early and late TLAST, one-beat line, frame start in mid-line, " \
-        "in a late-TLAST discard and at a line boundary"
+        "in a late-TLAST discard, at a line boundary and in the last line"
 
 
 def case_spot(count):
