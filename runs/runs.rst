@@ -5,8 +5,8 @@ Each row is a run that decided something, with the commit of the RTL and
 scripts it ran on. Timing is at SS (0.63 V, 100 C) with the SDC's 5% derates
 and 30 ps setup uncertainty, before the clock tree (ideal clocks), so hold is
 given at SS only. Cells are all placed or synthesized cells, buffers included.
-Area is the standard-cell area. Overflow and DRC counts come from routing,
-which none of these runs reached.
+Area is the standard-cell area. Overflow and DRC counts come from global and
+detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +98,17 @@ which none of these runs reached.
      - n/a
      - n/a
      - 181,057
+     - not recorded
+   * - `route-k6`_
+     - cf846e9
+     - 6
+     - detailed route, fill, GDS
+     - -0.9 (global route)
+     - -0.9
+     - -8.6 (SS, global route)
+     - 896 tracks at global route
+     - 0
+     - 138,255
      - not recorded
 
 synth-k8-first
@@ -228,3 +239,44 @@ The restaged RTL at K = 10 placed on the same floorplan script::
 
 The slice row of 20 macros fits the 575 um core, and timing is met, so the
 floorplan holds at the top of the accepted range (finding 7).
+
+route-k6
+--------
+
+The K = 6 layout of `place-k6`_ through the clock tree, global and detailed
+routing, fill and the GDS merge::
+
+    make grt REMAP_LEVELS=6 THREADS=4      (16 min 56 s, through detailed route)
+    make gds check-final REMAP_LEVELS=6
+
+::
+
+   Macro lead: g_slice[4].u_slice.u_sram_a.u_macro leads 258 registers by 18.4 ps, 3 levels up
+   [INFO GRT-9038] Overflow: 896 tracks on 872 gcell edges, 0 edges short of tracks.
+   worst slack max -0.9   tns max -0.9   worst slack min -8.6   tns min -123.4
+   [INFO DRT-0199]   Number of violations = 0.
+   PASS one-site gaps: 0 one-site gaps, 0 FILLERxp5, 0 open sites in all
+   PASS slvt share: 6.0% of 138255 cells, limit 28%
+   PASS clock gating: 27300 of 27969 flops behind 605 clock gates (97.6%)
+   skew slow: macro clocks lead their registers by 20.0 to 156.8 ps
+   PASS skew slow: 784 port registers in mode func within 47.3 ps of the mean
+
+The clock tree, repair and routing ran without a detailed-route violation,
+and the fill left no one-site gap, so no withdrawn cell is in the layout. Three
+misses remain. Global route left 896 tracks of overflow, which detailed
+routing absorbed here but which leaves no margin. Setup is 0.9 ps short and
+hold 8.6 ps short at the slow corner after global route, and the fast
+corner's hold was not read from this run. The macro clock leads were set to
+15 to 25 ps at FF on estimated wires, but after routing the east slices'
+macros lead their registers by up to 157 ps at SS, so the skew over all sinks
+misses 80 ps (flow/skew.tcl). The leads must be set on the routed clock nets,
+or the macro leaf buffers placed so that the lead does not grow with wire
+length.
+
+ci-k6
+-----
+
+``bash .ci/run`` on a clean clone of f161c9c with an empty build folder and
+8 threads, beside other runs: 752 s in all (sign-off lock, design, bench and
+mutants 346 s, flow through placement 66 s, equivalence, early check,
+floorplan check 16 s), ``5 passed, 0 failed``.
