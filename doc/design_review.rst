@@ -8,8 +8,8 @@ fault that a case showed, with the fix that the design carries and the test or
 run that covers it. Rows 1 to 11 come from the first review of the plan, rows
 12 to 14 from a second reading of the plan and the requirements, in which
 nothing was run, and rows 15 and 16 from the architecture that the
-specification gives, which changed the plan. The column "Status" says what has been run on the current
-design; the README gives the commit.
+specification gives, which changed the plan. The column "Status" says what
+has been run on the current design, as recorded in runs/runs.rst.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ design; the README gives the commit.
        the coarse corrections are added at the lags δ_1 and δ_2.
      - Model self-check and bench run ``ramps``: f(d) = d/2 on vertical and
        horizontal ramps gives zero gain away from the frame edges.
-     - see README
+     - passes: bench run ramps, model self-check
    * - 2
      - At the top of a frame the lagged coarse rows did not exist yet and were
        read from the previous frame or from unwritten words; an identity
@@ -42,7 +42,7 @@ design; the README gives the commit.
      - Bench runs ``frames`` (identity frames after a curved one) and
        ``reset``; an RTL assertion that no coarse row is read before the
        frame produced it; gate-level runs from random and all-ones memories.
-     - see README
+     - bench runs frames and reset pass, assertion in the RTL; gate-level runs pending the whole sign-off run
    * - 3
      - One shared read path carries one 128-bit word per cycle, but levels 1
        and 2 need about 1.7 words per cycle at K = 10, so the level filter
@@ -53,7 +53,7 @@ design; the README gives the commit.
        and slot schedule of every macro at W = 512 and K = 10.
      - RTL assertion that no macro gets two requests in a cycle; the
        workload at K = 10 against the model (tb/k10.sh).
-     - see README
+     - assertion in the RTL; the K = 10 workload passes (tb/k10.sh)
    * - 4
      - Three flush lines covered the look-ahead but not the pipeline latency,
        so the last gains of a frame waited for the next frame and the last
@@ -62,7 +62,7 @@ design; the README gives the commit.
      - After the flush lines the block drains its pipeline with s_axis_tready
        low before it accepts the next frame.
      - Bench run ``frames``: the last frame completes with no further input.
-     - see README
+     - passes: bench run frames
    * - 5
      - The configuration swapped at the next frame's first beat while the
        previous frame was still in the slices, so west and east slices used
@@ -71,7 +71,7 @@ design; the README gives the commit.
      - The swap happens only after the drain.
      - Bench run ``frames``: back-to-back frames with different level values
        and identity tables give zero gain on every line.
-     - see README
+     - passes: bench run frames
    * - 6
      - Reset restored only the active set, which the next frame start
        overwrote from an uninitialised shadow set; a reset in mid-packet let
@@ -83,7 +83,7 @@ design; the README gives the commit.
      - Bench run ``reset``: reset in mid-packet, then a frame with no packet
        runs as identity; a packet with a wrong length is not applied; a
        transfer in the first cycle after reset.
-     - see README
+     - passes: bench run reset
    * - 7
      - One macro row of S0 to S3 plus the slices was 484.6 um long at K = 10
        against a 480.5 um core, and at K = 8 a 10 um channel would have held
@@ -95,7 +95,7 @@ design; the README gives the commit.
        K = 6, 8 and 10.
      - Floorplan and placement at K = 8 and K = 10, held to the floorplan
        targets by flow/check_floorplan.py.
-     - see README
+     - passes at K = 6 (placed and routed) and K = 10 (placed)
    * - 8
      - A 12-bit Laplacian saturated on a single bright pixel on black, and the
        identity table gave about -6.2 stops there.
@@ -104,7 +104,7 @@ design; the README gives the commit.
        the specification.
      - Bench run ``spot``: an isolated full-scale pixel on black with the
        identity table and with a strong curve.
-     - see README
+     - passes: bench run spot
    * - 9
      - The late kit release withdraws cells that have no one-cell
        replacement, so each would cost two or more of the ECO's changes, and
@@ -114,7 +114,7 @@ design; the README gives the commit.
        cell; CI fails on a non-zero count.
      - flow/check_floorplan.py counts withdrawn cells in the synthesized and
        placed netlists in CI; seen to fail on a netlist that has one.
-     - see README
+     - passes in CI; zero withdrawn cells after routing at K = 6
    * - 10
      - The macros need 50 ps of hold on every input at every corner, and a
        scan flop beside the macro gives 49 to 54 ps at FF, so every SRAM input
@@ -125,7 +125,7 @@ design; the README gives the commit.
        the cell estimate and the channel area.
      - Hold at FF in the routed sign-off run; the project's skew report with
        macro clock pins.
-     - not built yet (clock tree)
+     - open: hold at FF not read yet; after routing the macros lead by 20 to 157 ps at SS
    * - 11
      - A stage of 900 ps of logic missed by about 100 ps once the scan flop's
        clock-to-output and setup, the uncertainty and the 5% derate were
@@ -135,7 +135,7 @@ design; the README gives the commit.
        pipelined to it.
      - Placed timing at SS with scan flops, clock gates, OCV and uncertainty,
        within 5% of the period.
-     - see README
+     - passes: WNS +32.9 ps placed at K = 6 (place-k6)
    * - 12
      - The one-site filler FILLERxp5 is withdrawn by the late kit release,
        and a one-site gap has no other filler, so the ECO would have to move
@@ -144,7 +144,7 @@ design; the README gives the commit.
      - The frozen flow bars FILLERxp5 too and pads cells so that every gap is
        an even number of sites; CI counts FILLERxp5 in the filled layout.
      - Filler count in the routed layout.
-     - not built yet (filling)
+     - fixed: no one-site gap or FILLERxp5 after fill at K = 6 (route-k6); the check runs after routing, which CI does not reach
    * - 13
      - A frame shorter than H never finished, because only line H started
        the flush; after a reset H is 16384, so a camera frame without a
@@ -155,7 +155,7 @@ design; the README gives the commit.
        activates the shadow set and accepts the new frame.
      - Bench runs ``irregular`` and ``reset`` against the model, which
        applies the same rule.
-     - see README
+     - passes: bench runs irregular and reset
    * - 14
      - Two SRAM reads in consecutive cycles followed by a stall overwrote the
        first word in the capture register, because the macro does not hold
@@ -164,7 +164,7 @@ design; the README gives the commit.
      - Each macro read path has a second holding register and a select, so a
        word not yet taken survives a stall.
      - Bench run ``stalls`` with heavy random bubbles and backpressure.
-     - see README
+     - passes: bench runs stalls, with RTL assertions
    * - 15
      - With the plan's storage, a direct-form reduce of levels 1 and 2 in the
        shared level filter needs about six rows of G(D_k)^1 (192 words) and
@@ -181,7 +181,7 @@ design; the README gives the commit.
        the statement of work lists them.
      - Word maps in the specification; the workload at K = 10 against the
        model; cell count per slice at synthesis.
-     - see README
+     - the K = 10 workload passes; cell counts in the specification's size section
    * - 16
      - With δ_2 = 3, LD_k^2 row P would run in line 4P + 19, where the slices
        are busy with LD_k^1, and its first columns would still be missing at
@@ -189,4 +189,4 @@ design; the README gives the commit.
      - medium
      - δ_2 = 4, in the specification and the model.
      - Every bench run against the model.
-     - see README
+     - passes: every bench run
