@@ -88,7 +88,7 @@ set loads [lmap term [$clock_root getITerms] { if {[$term isInputSignal]} { set 
 set net $clock_root
 set trunk {}
 for {set stage 1} {$stage <= $stages} {incr stage} {
-    set buffer [odb::dbInst_create $block $trunk_master "clock_trunk_$stage"]
+    set buffer [odb::dbInst_create $block $trunk_master "clock_trunk_buffer_$stage"]
     set x [expr {round($mux_x + ($centre_x - $mux_x) * $stage / double($stages))}]
     set y [expr {round($mux_y + ($centre_y - $mux_y) * $stage / double($stages))}]
     $buffer setLocation $x [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]

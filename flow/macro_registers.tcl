@@ -42,85 +42,219 @@ proc clock_latency {clock pin {scene ""}} {
     return [expr {($early + $late) / 2.0}]
 }
 
+# Ungated tree net above a register: the input of its clock gate, or else the input of its leaf buffer
+proc register_clock_source {register} {
+    set net [[$register findITerm CLK] getNet]
+    set source ""
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [[$inst findITerm CLK] getNet]
+        }
+        if {![regexp {^BUF} $master] || [string match clock_trunk_* [$inst getName]]} break
+        set net [[$inst findITerm A] getNet]
+        if {$source eq ""} {
+            set source $net
+        }
+    }
+    return $source
+}
+
+# Tree net one buffer above a net, or nothing at a trunk or a clock gate
+proc tree_parent {net stops} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst getName] in $stops || [string match clock_trunk_* [$inst getName]]} {
+        return ""
+    }
+    return [[$inst findITerm A] getNet]
+}
+
+# Drive a clock input from the source net through a chain of buffers named after prefix
+# Earlier chain buffers are removed first. The buffers go in a line from the middle of the source net's loads towards
+# the input's cell.
+proc set_clock_chain {input source buffers prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster [lindex $::env(CTS_TREE_BUFFERS) 0]]
+
+    # Remove the old chain, keeping dont_touch on the net it hung from
+    set net [$input getNet]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $input disconnect
+    while {[$net getFirstOutput] ne "NULL" && [string match ${prefix}_* [[[$net getFirstOutput] getInst] getName]]} {
+        set buffer [[$net getFirstOutput] getInst]
+        set upper [[$buffer findITerm A] getNet]
+        set kept [$upper isDoNotTouch]
+        $upper setDoNotTouch 0
+        $buffer setDoNotTouch 0
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $upper
+    }
+    $net setDoNotTouch $kept
+    set source_kept [$source isDoNotTouch]
+    $source setDoNotTouch 0
+
+    # Find where the chain starts
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach term [$source getITerms] {
+        if {![$term isInputSignal]} continue
+        lassign [[$term getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    lassign [[$input getInst] getLocation] end_x end_y
+    set start_x [expr {$count ? $sum_x / $count : $end_x}]
+    set start_y [expr {$count ? $sum_y / $count : $end_y}]
+    set core [$block getCoreArea]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+    # Build the chain
+    set net $source
+    for {set stage 1} {$stage <= $buffers} {incr stage} {
+        set buffer [odb::dbInst_create $block $master "${prefix}_$stage"]
+        set fraction [expr {($stage - 1) / double($buffers)}]
+        set x [expr {round($start_x + ($end_x - $start_x) * $fraction)}]
+        set y [expr {round($start_y + ($end_y - $start_y) * $fraction)}]
+        $buffer setLocation $x [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "${prefix}_$stage"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+    }
+    $input connect $net
+    $source setDoNotTouch $source_kept
+}
+
 # Clock each macro ahead of its interface registers by CTS_MACRO_LEAD at the lead corner
-# The macros need 50 ps of hold on every input. Each macro has a leaf buffer of its own, whose input may move to any tree
-# net above it and which may take any size of CTS_LEAF_BUFFERS, so the lead can be set finer than a tree level. Only the
-# macro's own branch changes, so the registers keep their times. A macro already within CTS_MACRO_LEAD_TOLERANCE is left
-# as it is. Repair and legalization move the leaf buffers, so this runs again at the end of each stage.
+# The macros need 50 ps of hold on every input. Each macro's leaf buffer stands at the macro clock pin and is driven
+# from the tree net that feeds its interface registers' clock gate, or from the net one buffer above it where that falls
+# short of the lead, through a chain of 2 to CTS_MACRO_LEAD_STAGES buffers counting the leaf. The leaf takes one of
+# CTS_LEAF_BUFFERS. The lead is then the difference of two paths made mostly of cells, so it follows the corner as the
+# registers' latency does. A lead taken from tree levels skipped on a long wire was 20 ps at FF on estimates but up to
+# 120 ps at SS after routing. A macro already driven so and within CTS_MACRO_LEAD_TOLERANCE is left as it is. Repair
+# and legalization move the leaf buffers, so this runs again at the end of each stage.
 proc tune_macro_leads {clock_name corner stops {parasitics -placement}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set target $::env(CTS_MACRO_LEAD)
     set sizes [lmap name $::env(CTS_LEAF_BUFFERS) { $db findMaster $name }]
+    set other_corner [expr {$corner eq "fast" ? "slow" : "fast"}]
 
     # Time the tree without the idle clock port, whose budget would reach the clock pins through the mux
     set idle [get_ports [expr {$clock_name eq "clk" ? "scan_clk" : "clk"}]]
     set_disable_timing $idle
 
+    # List the macros first, since the chains below add and remove cells
+    set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
+
     estimate_parasitics $parasitics
     set changed 0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
+    foreach inst $macros {
         set times {}
+        set other_times {}
+        set sources {}
         foreach register [macro_registers $inst] {
-            set time [clock_latency $clock_name [get_pins "[$register getName]/CLK"] $corner]
+            set clock_pin [get_pins "[$register getName]/CLK"]
+            set time [clock_latency $clock_name $clock_pin $corner]
             if {$time ne ""} {
                 lappend times $time
+                lappend other_times [clock_latency $clock_name $clock_pin $other_corner]
+            }
+            set source [register_clock_source $register]
+            if {$source ne ""} {
+                dict incr sources [$source getName]
             }
         }
-        if {![llength $times]} {
+        if {![llength $times] || ![dict size $sources]} {
             error "[$inst getName] has no clocked interface registers"
         }
         set registers [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        set pin [get_pins "[$inst getName]/clk"]
-        set lead [expr {$registers - [clock_latency $clock_name $pin $corner]}]
-        if {abs($lead - $target) <= $::env(CTS_MACRO_LEAD_TOLERANCE)} {
-            puts [format "Macro lead: %s leads %d registers by %.1f ps, kept" [$inst getName] [llength $times] $lead]
-            continue
-        }
+        set source [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $sources] 0]]
 
-        # Collect the leaf buffer and the tree nets above it, up to the trunk
+        # Find the leaf buffer and the net that its chain starts from
         set leaf_net [[$inst findITerm clk] getNet]
         if {[llength [$leaf_net getITerms]] != 2} {
             error "[$inst getName] shares its leaf net [$leaf_net getName]"
         }
         set leaf [[$leaf_net getFirstOutput] getInst]
         set input [$leaf findITerm A]
-        set nets [list [$input getNet]]
-        set driver [[[$input getNet] getFirstOutput] getInst]
-        while {[regexp {^BUF} [[$driver getMaster] getName]] && [$driver getName] ni $stops} {
-            lappend nets [[$driver findITerm A] getNet]
-            set driver [[[lindex $nets end] getFirstOutput] getInst]
+        set prefix "clock_lead_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+        set net [$input getNet]
+        set stages 1
+        while {[$net getFirstOutput] ne "NULL" && [string match ${prefix}_* [[[$net getFirstOutput] getInst] getName]]} {
+            set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+            incr stages
         }
 
-        # Try each net and size, and keep the one nearest the target
-        set touched [concat $nets [list $leaf_net]]
-        foreach tree_net $touched {
+        set pin [get_pins "[$inst getName]/clk"]
+        set lead [expr {$registers - [clock_latency $clock_name $pin $corner]}]
+        if {$net in [list $source [tree_parent $source $stops]] && abs($lead - $target) <= $::env(CTS_MACRO_LEAD_TOLERANCE)} {
+            puts [format "Macro lead: %s leads %d registers by %.1f ps, kept" [$inst getName] [llength $times] $lead]
+            continue
+        }
+
+        # Put the leaf at the macro clock pin
+        lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+        set core [$block getCoreArea]
+        set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+        set leaf_y [expr {min($pin_y, [$core yMax] - $row_height)}]
+        $leaf setLocation [expr {round($pin_x)}] [expr {[$core yMin] + (($leaf_y - [$core yMin]) / $row_height) * $row_height}]
+
+        # Try each chain length and size, and keep the one nearest the target
+        # The chain has two stages at least, so that no unbuffered wire runs from the source to the macro. A longer
+        # chain makes the macro later, so the search stops once every size leads by less than the target.
+        foreach tree_net [list $source $leaf_net] {
             $tree_net setDoNotTouch 0
         }
         $leaf setDoNotTouch 0
-        set best [list [lindex $nets 0] [$leaf getMaster] $lead]
-        foreach net $nets {
-            $input disconnect
-            $input connect $net
-            foreach master $sizes {
-                $leaf swapMaster $master
-                set trial [expr {$registers - [clock_latency $clock_name $pin $corner]}]
-                if {abs($trial - $target) < abs([lindex $best 2] - $target)} {
-                    set best [list $net $master $trial]
+        set best {}
+        foreach start [list $source [tree_parent $source $stops]] {
+            if {$start eq ""} continue
+            $start setDoNotTouch 0
+            for {set stages 2} {$stages <= $::env(CTS_MACRO_LEAD_STAGES)} {incr stages} {
+                set_clock_chain $input $start [expr {$stages - 1}] $prefix
+                estimate_parasitics $parasitics
+                set most -1e9
+                foreach master $sizes {
+                    $leaf swapMaster $master
+                    set trial [expr {$registers - [clock_latency $clock_name $pin $corner]}]
+                    set most [expr {max($most, $trial)}]
+                    if {![llength $best] || abs($trial - $target) < abs([lindex $best 3] - $target)} {
+                        set best [list $start $stages $master $trial]
+                    }
                 }
+                if {$most < $target - $::env(CTS_MACRO_LEAD_TOLERANCE)} break
             }
+            if {abs([lindex $best 3] - $target) <= $::env(CTS_MACRO_LEAD_TOLERANCE)} break
         }
-        lassign $best net master lead
-        $input disconnect
-        $input connect $net
+        lassign $best source stages master lead
+        set_clock_chain $input $source [expr {$stages - 1}] $prefix
         $leaf swapMaster $master
-        foreach tree_net $touched {
+        estimate_parasitics $parasitics
+        set chain_nets [list $source [[$leaf findITerm A] getNet] $leaf_net]
+        set net [[$leaf findITerm A] getNet]
+        while {$net ne $source} {
+            lappend chain_nets $net
+            set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+        }
+        foreach tree_net $chain_nets {
             $tree_net setDoNotTouch 1
         }
         incr changed
-        puts [format "Macro lead: %s leads %d registers by %.1f ps, %d levels up, %s" [$inst getName] [llength $times] \
-            $lead [lsearch -exact $nets $net] [$master getName]]
+        set other_registers [expr {[tcl::mathop::+ {*}$other_times] / [llength $other_times]}]
+        set other [expr {$other_registers - [clock_latency $clock_name $pin $other_corner]}]
+        puts [format "Macro lead: %s leads %d registers by %.1f ps, %d stages from %s, %s (%.1f ps at %s)" \
+            [$inst getName] [llength $times] $lead $stages [$source getName] [$master getName] $other $other_corner]
     }
     unset_disable_timing $idle
     return $changed

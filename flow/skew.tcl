@@ -36,7 +36,12 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
+    # Pass the extraction to the timer through a SPEF file, because extract_parasitics alone may leave timing without wires
+    set spef [file rootname $::env(SKEW_DB)]_skew_$corner.spef
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
 } else {
     estimate_parasitics -placement
 }
