@@ -110,6 +110,17 @@ detailed routing.
      - 0
      - 138,255
      - not recorded
+   * - `route-k6-leads`_
+     - 4772a88
+     - 6
+     - detailed route
+     - +2.1 (SS, routed)
+     - 0
+     - -13.1 (FF, routed)
+     - 777 tracks at global route
+     - 0
+     - not recorded
+     - not recorded
 
 synth-k8-first
 --------------
@@ -261,6 +272,10 @@ routing, fill and the GDS merge::
    skew slow: macro clocks lead their registers by 20.0 to 156.8 ps
    PASS skew slow: 784 port registers in mode func within 47.3 ps of the mean
 
+The skew figures above were timed without the routed wires, because the skew
+script's extraction did not reach the timer; `route-k6-leads`_ gives the same
+layout's figures with wires.
+
 The clock tree, repair and routing ran without a detailed-route violation,
 and the fill left no one-site gap, so no withdrawn cell is in the layout. Three
 misses remain. Global route left 896 tracks of overflow, which detailed
@@ -280,3 +295,84 @@ ci-k6
 8 threads, beside other runs: 752 s in all (sign-off lock, design, bench and
 mutants 346 s, flow through placement 66 s, equivalence, early check,
 floorplan check 16 s), ``5 passed, 0 failed``.
+
+route-k6-leads
+--------------
+
+The skew script now reads the extracted wires back through a SPEF file. With
+wires, the layout of `route-k6`_ measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route-k6, routed
+     - FF (ps)
+     - SS (ps)
+   * - register latency
+     - 295.1 to 384.6
+     - 489.8 to 636.7
+   * - macro latency
+     - 270.0 to 319.4
+     - 456.2 to 535.5
+   * - macro leads
+     - 13.9 to 66.0
+     - 21.7 to 120.4
+   * - spread over all sinks
+     - 114.6
+     - 180.6
+
+The macro leaf buffers sat beside the macro clock pins, but the lead tuning
+had hooked their inputs two to six levels up the tree, onto nets driven from
+the block centre, with up to 237 um of wire to the macro row. The interface
+registers are clocked through their clock gate and two to four gated buffer
+levels. Each lead was therefore made of skipped cells less a long wire, and a
+lead set to 20 ps at FF on estimated wires grew to 120 ps at SS, worst in the
+east slices. Each macro's leaf now hangs on the net that feeds its interface
+registers' clock gate, through a chain of two to six buffers laid towards the
+macro, so both sides of the lead are mostly cell delay.
+
+The same placement, run through the clock tree and routing again with the new
+lead step (4 threads, scripts of commit 4772a88):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-k6
+     - route-k6-leads
+   * - macro leads at FF (ps)
+     - 13.9 to 66.0
+     - 11.6 to 26.2
+   * - macro leads at SS (ps)
+     - 21.7 to 120.4
+     - 20.8 to 48.3
+   * - spread over all sinks, FF / SS (ps)
+     - 114.6 / 180.6
+     - 88.3 / 147.3
+   * - port registers from the mean, SS / FF (ps)
+     - 46.4 / 18.3
+     - 26.7 / 14.8
+   * - global route overflow (tracks)
+     - 896
+     - 777
+   * - routed setup at SS, WNS (ps)
+     - +3.4
+     - +2.1
+   * - routed hold at SS, WNS / TNS (ps)
+     - -7.2 / -92.6
+     - -5.4 / -22.9
+   * - routed hold at FF, WNS / TNS (ps)
+     - -30.6 / -4067.3
+     - -13.1 / -261.9
+   * - detailed-route violations
+     - 0
+     - 0
+
+The spread still misses 80 ps. The register tree itself is bimodal: about
+9,900 registers behind clock gates with 11 buffer levels arrive 50 to 60 ps
+(FF) before those with 13 to 16 levels, because the tree builder balances
+gated branches only coarsely. Delay chains ahead of the early gates made it
+worse (129 ps at FF), because one gate feeds shallow and deep registers. Four
+macro leads at FF lie up to 3.4 ps outside 15 to 25 ps. The worst FF hold
+paths end on the scan inputs of interface registers. Per-corner timing was
+read in one-corner sessions on the extracted wires.
