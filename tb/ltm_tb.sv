@@ -434,14 +434,15 @@ module ltm_tb;
         assert (m_axis_tvalid === 1'b0)
           else fail({"m_axis_tvalid is high ", when_low});
       end
-      if (hold_pending && !low_required) begin
+      // A reset may drop a held beat, so the rule holds only while rst_n is high
+      if (hold_pending && !low_required && rst_n === 1'b1) begin
         assert (m_axis_tvalid === 1'b1)
           else fail("m_axis_tvalid fell while m_axis_tready was low");
         assert ({m_axis_tuser, m_axis_tlast, m_axis_tdata} === held_beat)
           else fail($sformatf("output beat changed while m_axis_tready was low: held %h, now %h",
                               held_beat, {m_axis_tuser, m_axis_tlast, m_axis_tdata}));
       end
-      hold_pending = !low_required && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b0;
+      hold_pending = checking && !low_required && rst_n === 1'b1 && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b0;
       held_beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
 
       // check the output beat
