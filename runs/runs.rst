@@ -121,6 +121,17 @@ detailed routing.
      - 0
      - not recorded
      - not recorded
+   * - `full-k6`_
+     - d386134 RTL, cf846e9 scripts
+     - 6
+     - whole sign-off run
+     - setup met at SS, TT, FF
+     - 0
+     - -21.6 (SS), -8.9 (FF)
+     - n/a
+     - drc not finished
+     - 138,255
+     - not recorded
 
 synth-k8-first
 --------------
@@ -376,3 +387,41 @@ worse (129 ps at FF), because one gate feeds shallow and deep registers. Four
 macro leads at FF lie up to 3.4 ps outside 15 to 25 ps. The worst FF hold
 paths end on the scan inputs of interface registers. Per-corner timing was
 read in one-corner sessions on the extracted wires.
+
+full-k6
+-------
+
+The whole sign-off run on the layout of `route-k6`_, the first on a routed
+layout::
+
+    signoff run signoff/ltm.toml -D flow=build/flow-k6 -j 3 --out build/signoff/full-k6
+
+::
+
+   PASS  lock, size, design, placement, grid, lvs, bench, coverage, macros,
+         corners, routing, exceptions, constrained, clocks, sdc
+   ERROR rtl, structure, crossings, equiv, power, ir
+         Cannot add cell `\clock_trunk_1' because a signal with the same name was already created
+   FAIL  electrical  slew/func/SS: 68 pins over; worst u_sequencer.advance_next_fanout[11]/SE 0.3965 ns (at most 0.32)
+                     port_buffers: 8 ports meet logic with no buffer or pad between: clk, m_axis_tready, ...
+   FAIL  parasitics  4 of 146656 loaded nets have no or partial parasitics: clock_trunk_1 .. clock_trunk_4
+   FAIL  slack       hold/func/SS: -0.021615 ns, s_axis_tdata[18] to u_config.g_level[2].g_reciprocal.reciprocal[2]/D
+                     hold/func/FF: -0.008917 ns, g_slice[3].u_slice.sum_odd[14]/QN to u_level_filter.u_sram_s3.hold_word[47]/SI
+   FAIL  gatesim     synth/test=identity: fails from seed2, seed3, ones: m_axis_tvalid fell while m_axis_tready was low
+
+Setup passed in both modes at every corner. The run took over 70 minutes at 3
+jobs, and DRC and the mutant check had not finished when this record was
+written. Four causes explain the failures:
+
+- The clock trunk's buffers and nets had the same names, so the final netlist
+  could not be read, which stopped six checks and left the trunk nets without
+  parasitics. The flow names the buffers clock_trunk_buffer_N since 4772a88.
+- The testbench's output-stability rule fired in the first cycles of the
+  initial reset from a random start. It now holds only while rst_n is high,
+  and the gate-level runs of identity, reset and frames then pass on the
+  synthesized netlist from random starts (0a6ea5c).
+- Hold repair did not cover the input ports and the scan inputs at every
+  corner, and the scan_en tree was not repaired for slew, because scan_en is
+  under case analysis. Eight inputs, clk among them, have no port buffer.
+  These remain open in signoff/pending.
+- The skew over all sinks is recorded in `route-k6-leads`_.
