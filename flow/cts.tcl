@@ -37,12 +37,20 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Find the clock mux, the first cell that both clock ports reach
+# Find the clock mux, the first cell past any port buffer that both clock ports reach
 proc port_loads {block port} {
     set loads {}
-    foreach term [[[$block findBTerm $port] getNet] getITerms] {
-        if {[$term isInputSignal]} {
-            lappend loads [[$term getInst] getName]
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend loads [$inst getName]
+            }
         }
     }
     return $loads
@@ -67,6 +75,22 @@ set mux_x [expr {[$core xMin] + round($::env(CTS_MUX_OFFSET) * $dbu)}]
 set mux_y [expr {[$core yMin] + (($pin_y - [$core yMin]) / $row_height) * $row_height}]
 $mux setLocation $mux_x $mux_y
 $mux setPlacementStatus PLACED
+
+# Buffer the clock ports beside their pins, ahead of the mux
+# buffer_ports passes by the clock of the mode that the flow times, and has buffered the other one already.
+set port_buffers {}
+foreach port {clk scan_clk} {
+    set port_net [[$block findBTerm $port] getNet]
+    set first [[[lindex [$port_net getITerms] 0] getInst] getMaster]
+    if {[llength [$port_net getITerms]] != 1 || ![string match BUF* [$first getName]]} {
+        set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+        set x [expr {([$core xMin] + $dbu) / double($dbu)}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer -net $port -buffer_cell $::env(PORT_BUFFER) -buffer_name ${port}_port_buffer \
+            -net_name ${port}_port -location [list $x $y]
+    }
+    lappend port_buffers [[lindex [$port_net getITerms] 0] getInst]
+}
 
 # Aim the trunk at the middle of the registers, across the block
 set sum_y 0.0
@@ -107,9 +131,9 @@ set tree_root $net
 puts [format "Clock tree: trunk of %d %s over %.0f um to (%.1f, %.1f)" $stages $::env(CTS_TRUNK_BUFFER) $length \
     [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
 
-# Legalize the mux and the trunk, then keep them out of repair's hands
+# Legalize the mux, the port buffers and the trunk, then keep them out of repair's hands
 detailed_placement
-set_dont_touch [concat [list [$mux getName]] [lmap inst $trunk { $inst getName }]]
+set_dont_touch [lmap inst [concat [list $mux] $port_buffers $trunk] { $inst getName }]
 
 # Build the gated branches, then the tree from the trunk's end
 # The builder balances a gated branch only against the time already standing behind its gate, so the branches go first.

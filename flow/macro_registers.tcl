@@ -127,7 +127,7 @@ proc set_clock_chain {input source buffers prefix} {
         $buffer setLocation $x [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block "${prefix}_$stage"]
+        set net [odb::dbNet_create $block "${prefix}_net_$stage"]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
     }
