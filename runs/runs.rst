@@ -132,6 +132,17 @@ detailed routing.
      - drc not finished
      - 138,255
      - not recorded
+   * - `fix-k6`_
+     - ddb71c4
+     - 6
+     - detailed route, sign-off slack, electrical, parasitics
+     - +27.3 (SS)
+     - 0
+     - -2.2 (FF)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
 
 synth-k8-first
 --------------
@@ -425,3 +436,54 @@ written. Four causes explain the failures:
   under case analysis. Eight inputs, clk among them, have no port buffer.
   These remain open in signoff/pending.
 - The skew over all sinks is recorded in `route-k6-leads`_.
+
+fix-k6
+------
+
+The misses of `full-k6`_ that the flow causes, fixed and checked on a new
+routed layout of the same RTL (``make layout``, 7.7 minutes from placement at
+4 threads), with::
+
+    signoff run signoff/ltm.toml --only slack,electrical,parasitics -j 3 --out build/signoff/fix
+
+::
+
+   PASS  electrical   13 of 13 items passed, 989 s
+   PASS  parasitics   3 of 3 items passed, 1002 s
+   FAIL  slack        34 of 36 items passed, 1005 s
+     fail hold/func/FF: -0.002163 ns, g_slice[1].u_slice.u_sram_a.head_word[19]/QN to
+          g_slice[1].u_slice.u_level2_pair_word.g_field[0].content[19]/D; 3 of 58358 endpoints miss
+   figures: period_ns=1 setup_slack_ns=0.027264 hold_slack_ns=-0.002163
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (same scripts as 4772a88)
+     - After (ddb71c4)
+   * - port buffers
+     - 5 ports without one
+     - pass
+   * - slew at SS, TT, FF
+     - 70, 11, 7 pins over
+     - 0
+   * - parasitics
+     - 31 macro lead nets partial
+     - pass
+   * - hold at SS, TT, FF (ps)
+     - -8.2, -6.4, -13.2
+     - +1.5, +3.5, -2.2
+   * - setup at SS (ps)
+     - +11.0
+     - +27.3
+
+No step buffered the ports, and buffer_ports skips clocks and ports under
+case analysis, so placement now buffers every port and the tree step buffers
+clk. Case analysis also hid the scan_en and test_mode trees from slew repair,
+which now lifts the case for its run. Hold repair had timed routes from before
+setup repair moved cells, and the input budgets' reference register had been
+chosen on zero-wire latencies, about 15 ps behind the mean arrival, so every
+input hold path looked 15 ps better in the flow than at sign-off. The macro
+lead chains had given a buffer and its net one name, as the trunk had before.
+A hold margin of 15 ps added 8,765 buffers and cost 38 ps of setup at global
+route, so the margin is 10 ps and three paths at FF remain.
