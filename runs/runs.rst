@@ -316,7 +316,10 @@ ci-k6
 ``bash .ci/run`` on a clean clone of f161c9c with an empty build folder and
 8 threads, beside other runs: 752 s in all (sign-off lock, design, bench and
 mutants 346 s, flow through placement 66 s, equivalence, early check,
-floorplan check 16 s), ``5 passed, 0 failed``.
+floorplan check 16 s), ``5 passed, 0 failed``. The same on 0a6ea5c took
+784 s and on ddb71c4, with the port buffers and the new hold repair, 807 s
+(sign-off checks 376 s, flow 75 s, equivalence 54 s, early check 285 s,
+floorplan check 17 s), each ``5 passed, 0 failed``.
 
 route-k6-leads
 --------------
