@@ -129,7 +129,7 @@ detailed routing.
      - 0
      - -21.6 (SS), -8.9 (FF)
      - n/a
-     - drc not finished
+     - 20,361 (grid vias)
      - 138,255
      - not recorded
    * - `fix-k6`_
@@ -423,9 +423,16 @@ layout::
                      hold/func/FF: -0.008917 ns, g_slice[3].u_slice.sum_odd[14]/QN to u_level_filter.u_sram_s3.hold_word[47]/SI
    FAIL  gatesim     synth/test=identity: fails from seed2, seed3, ones: m_axis_tvalid fell while m_axis_tready was low
 
-Setup passed in both modes at every corner. The run took over 70 minutes at 3
-jobs, and DRC and the mutant check had not finished when this record was
-written. Four causes explain the failures:
+::
+
+   FAIL  drc   rule/M6.W.2: 349 of 'Max. vertical width of M6 : 640nm' at (208.35, 9.28) ...
+               rule/V6.S.1-2-3: 20012 of 'Min. spacing between V6 : 45nm' at (208.35, 9.71) ...
+   PASS  mutants, goals
+   SIGNOFF FAIL ltm (not signed off): 17 passed; failed: gatesim, equiv, rtl, structure,
+         crossings, power, ir, drc, parasitics, slack, electrical, record
+
+Setup passed in both modes at every corner. The run took 110 minutes at 3
+jobs. Five causes explain the failures:
 
 - The clock trunk's buffers and nets had the same names, so the final netlist
   could not be read, which stopped six checks and left the trunk nets without
@@ -438,6 +445,10 @@ written. Four causes explain the failures:
   corner, and the scan_en tree was not repaired for slew, because scan_en is
   under case analysis. Eight inputs, clk among them, have no port buffer.
   These remain open in signoff/pending.
+- The DRC markers lie in the power grid's via stacks from the M5 straps to
+  M8, whose V6 arrays are spaced 34 nm apart against the deck's 45 nm and
+  whose M6 landing pads are wider than 640 nm. The stack needs its own cut
+  pitch and narrower pads; this is open.
 - The skew over all sinks is recorded in `route-k6-leads`_.
 
 fix-k6
