@@ -22,7 +22,8 @@ add_pdn_stripe -grid core -layer M9 -width $::env(GRID_STRAP_WIDTH) -spacing $::
     -pitch $::env(GRID_STRAP_PITCH) -offset [expr {$::env(GRID_STRAP_PITCH) / 4.0}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# Seven rows of cuts at 0.078 um: the M6 landing stays under its 0.64 um width limit and the V6 cuts 45 nm apart.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 # Space the M8 to M9 cuts at 0.114 um, since the default array breaks the GDS rules.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
