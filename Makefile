@@ -115,9 +115,16 @@ $(FLOW)/7_route.odb: ROUTE_STEP = detailed
 $(FLOW)/7_route.odb: $(FLOW)/7_route.sum
 	$(call stage,$(FLOW)/6_grt.odb,route.tcl)
 
+# Timing ECO on the extracted wires of the routed layout
+$(FLOW)/8_eco.sum: $(FLOW)/7_route.odb FORCE
+	$(call stamp,$< $(SDC) $(WITHDRAWN_LIST) flow/eco.tcl flow/even_sites.tcl flow/macro_registers.tcl flow/read_constraints.tcl,$(ECO_VARS) $(CTS_VARS) BARRED_CELLS)
+$(FLOW)/8_eco.odb: $(FLOW)/8_eco.sum
+	$(call stage,$(FLOW)/7_route.odb,eco.tcl)
+	@grep -h "^ECO\|^worst slack\|^tns" $(@:.odb=.log)
+
 # The routed layout under the name that sign-off reads
-$(FLOW)/6_final.def: $(FLOW)/7_route.odb
-	cp $(FLOW)/7_route.def $@
+$(FLOW)/6_final.def: $(FLOW)/8_eco.odb
+	cp $(FLOW)/8_eco.def $@
 
 # GDS with the kit's cell layouts; the SRAM abstracts have none
 $(FLOW)/6_final.gds: $(FLOW)/6_final.def flow/gds.py
@@ -136,11 +143,13 @@ picture: runs/layout.png
 layout: gds picture
 
 # Clock skew at both corners, from the routed layout
-skew: $(FLOW)/7_route.odb
-	@for corner in slow fast; do \
+skew: $(FLOW)/8_eco.odb
+	@failed=0; \
+	for corner in slow fast; do \
 	    SKEW_DB=$< SKEW_CORNER=$$corner SIGNOFF_MODE=func $(PNR_RUN) flow/skew.tcl > $(FLOW)/skew_$$corner.log 2>&1; \
-	    status=$$?; grep "^PASS\|^FAIL\|^skew\|^Error" $(FLOW)/skew_$$corner.log; [ $$status -eq 0 ] || exit 1; \
-	done
+	    status=$$?; grep "^PASS\|^FAIL\|^skew\|^Error" $(FLOW)/skew_$$corner.log; [ $$status -eq 0 ] || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # Floorplan, scan and layout targets of the routed and filled design
 check-final: $(FLOW)/6_final.def
@@ -150,14 +159,16 @@ check-final: $(FLOW)/6_final.def
 	    --floorplan $(FLOW)/1_floorplan.def --placed $(FLOW)/4_place.def --final $(FLOW)/6_final.def
 
 # Whole sign-off from the RTL to GDS, then the project's own checks
-# Other checks join by OWN_CHECKS += TARGET. A whole run at 170,000 cells needs much memory, so it takes fewer cores.
-OWN_CHECKS = check-final skew
-SIGNOFF_JOBS = 4
+# Other checks join by OWN_CHECKS += TARGET. A whole run needs about 35 GB at three jobs, so it takes fewer cores.
+OWN_CHECKS = check-final skew xprop scan-shift
+SIGNOFF_JOBS = 3
+# Give SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS =
 signoff: $(FLOW)/6_final.gds
 	@mkdir -p build/signoff
-	@signoff run signoff/ltm.toml -j $(SIGNOFF_JOBS) --out build/signoff/ltm > build/signoff/ltm.log 2>&1; cat build/signoff/ltm.log
+	@signoff run signoff/ltm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/ltm > build/signoff/ltm.log 2>&1; cat build/signoff/ltm.log
 	@failed=0; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "$$check failed"; failed=$$((failed + 1)); }; done; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check SCAN_DB=$(FLOW)/8_eco.odb || { echo "$$check failed"; failed=$$((failed + 1)); }; done; \
 	verdict=$$(tail -n 1 build/signoff/ltm.log | cut -d' ' -f1,2); \
 	echo "sign-off: $$verdict, $$failed of the project's own checks failed"; \
 	[ $$failed -eq 0 ] && { [ "$$verdict" = "SIGNOFF PASS" ] || [ "$$verdict" = "SIGNOFF OPEN" ]; }
@@ -235,7 +246,7 @@ xprop: $(XPROP_NETLIST)
 
 # Continuous integration
 # Mutants joined once the bench passed
-CI_SIGNOFF_CHECKS = lock,design,bench,mutants
+CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = ci-signoff ci-flow equiv early check-floorplan
 ci-signoff:
 	$(call signoff_run,build/signoff/ci-bench,--only $(CI_SIGNOFF_CHECKS),SIGNOFF PARTIAL)

@@ -137,14 +137,35 @@ set_dont_touch [lmap inst [concat [list $mux] $port_buffers $trunk] { $inst getN
 
 # Build the gated branches, then the tree from the trunk's end
 # The builder balances a gated branch only against the time already standing behind its gate, so the branches go first.
-set gated_nets {}
+# Gates stand behind other gates: count the gates above each one, and build the innermost branches first, so that
+# an outer branch is balanced against the time behind the gates inside it.
+proc gate_depth {inst} {
+    set depth 0
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            incr depth
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return $depth
+}
+set gated_by_depth {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+        dict lappend gated_by_depth [gate_depth $inst] [[[$inst findITerm GCLK] getNet] getName]
     }
 }
 set cts_options [list -buf_list $::env(CTS_TREE_BUFFERS) -root_buf [lindex $::env(CTS_TREE_BUFFERS) 0] -max_skew $::env(CTS_MAX_SKEW)]
-if {[llength $gated_nets]} {
+foreach depth [lsort -integer -decreasing [dict keys $gated_by_depth]] {
+    set gated_nets [dict get $gated_by_depth $depth]
+    puts "Clock tree: [llength $gated_nets] gated branches behind $depth other gates"
     clock_tree_synthesis -clk_nets $gated_nets -no_tree_balance {*}$cts_options
 }
 clock_tree_synthesis -clk_nets [list [$tree_root getName]] {*}$cts_options

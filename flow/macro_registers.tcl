@@ -141,12 +141,13 @@ proc set_clock_chain {input source buffers prefix} {
 # short of the lead, through a chain of 2 to CTS_MACRO_LEAD_STAGES buffers counting the leaf. The leaf takes one of
 # CTS_LEAF_BUFFERS. The lead is then the difference of two paths made mostly of cells, so it follows the corner as the
 # registers' latency does. A lead taken from tree levels skipped on a long wire was 20 ps at FF on estimates but up to
-# 120 ps at SS after routing. A macro already driven so and within CTS_MACRO_LEAD_TOLERANCE is left as it is. Repair
-# and legalization move the leaf buffers, so this runs again at the end of each stage.
-proc tune_macro_leads {clock_name corner stops {parasitics -placement}} {
+# 120 ps at SS after routing. The lead at the other corner is held to CTS_MACRO_LEAD_OTHER_MAX, because a lead of 25 ps
+# at FF grew to 47 ps at SS and made that macro the earliest clock sink. A macro already driven so and within
+# CTS_MACRO_LEAD_TOLERANCE is left as it is. Repair and legalization move the leaf buffers, so this runs again at the
+# end of each stage. Offsets, given per macro for both corners, correct the estimates towards extracted wires.
+proc tune_macro_leads {clock_name corner stops {parasitics -placement} {offsets {}}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set target $::env(CTS_MACRO_LEAD)
     set sizes [lmap name $::env(CTS_LEAF_BUFFERS) { $db findMaster $name }]
     set other_corner [expr {$corner eq "fast" ? "slow" : "fast"}]
 
@@ -179,6 +180,14 @@ proc tune_macro_leads {clock_name corner stops {parasitics -placement}} {
             error "[$inst getName] has no clocked interface registers"
         }
         set registers [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set other_registers [expr {[tcl::mathop::+ {*}$other_times] / [llength $other_times]}]
+        set target $::env(CTS_MACRO_LEAD)
+        set other_limit $::env(CTS_MACRO_LEAD_OTHER_MAX)
+        if {[dict exists $offsets [$inst getName]]} {
+            lassign [dict get $offsets [$inst getName]] offset other_offset
+            set target [expr {$target - $offset}]
+            set other_limit [expr {$other_limit - $other_offset}]
+        }
         set source [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $sources] 0]]
 
         # Find the leaf buffer and the net that its chain starts from
@@ -198,7 +207,9 @@ proc tune_macro_leads {clock_name corner stops {parasitics -placement}} {
 
         set pin [get_pins "[$inst getName]/clk"]
         set lead [expr {$registers - [clock_latency $clock_name $pin $corner]}]
-        if {$net in [list $source [tree_parent $source $stops]] && abs($lead - $target) <= $::env(CTS_MACRO_LEAD_TOLERANCE)} {
+        set other [expr {$other_registers - [clock_latency $clock_name $pin $other_corner]}]
+        if {$net in [list $source [tree_parent $source $stops]] && abs($lead - $target) <= $::env(CTS_MACRO_LEAD_TOLERANCE)
+                && $other <= $other_limit} {
             puts [format "Macro lead: %s leads %d registers by %.1f ps, kept" [$inst getName] [llength $times] $lead]
             continue
         }
@@ -228,14 +239,16 @@ proc tune_macro_leads {clock_name corner stops {parasitics -placement}} {
                 foreach master $sizes {
                     $leaf swapMaster $master
                     set trial [expr {$registers - [clock_latency $clock_name $pin $corner]}]
+                    set other [expr {$other_registers - [clock_latency $clock_name $pin $other_corner]}]
+                    set cost [expr {abs($trial - $target) + max(0.0, $other - $other_limit)}]
                     set most [expr {max($most, $trial)}]
-                    if {![llength $best] || abs($trial - $target) < abs([lindex $best 3] - $target)} {
-                        set best [list $start $stages $master $trial]
+                    if {![llength $best] || $cost < [lindex $best 4]} {
+                        set best [list $start $stages $master $trial $cost]
                     }
                 }
                 if {$most < $target - $::env(CTS_MACRO_LEAD_TOLERANCE)} break
             }
-            if {abs([lindex $best 3] - $target) <= $::env(CTS_MACRO_LEAD_TOLERANCE)} break
+            if {[lindex $best 4] <= $::env(CTS_MACRO_LEAD_TOLERANCE)} break
         }
         lassign $best source stages master lead
         set_clock_chain $input $source [expr {$stages - 1}] $prefix
@@ -258,4 +271,28 @@ proc tune_macro_leads {clock_name corner stops {parasitics -placement}} {
     }
     unset_disable_timing $idle
     return $changed
+}
+
+# Lead of each macro's clock on the mean of its interface registers, on the parasitics that the timer holds
+proc macro_leads {clock_name corner} {
+    set idle [get_ports [expr {$clock_name eq "clk" ? "scan_clk" : "clk"}]]
+    set_disable_timing $idle
+    set leads {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set times {}
+        foreach register [macro_registers $inst] {
+            set time [clock_latency $clock_name [get_pins "[$register getName]/CLK"] $corner]
+            if {$time ne ""} {
+                lappend times $time
+            }
+        }
+        set macro [clock_latency $clock_name [get_pins "[$inst getName]/clk"] $corner]
+        if {![llength $times] || $macro eq ""} {
+            error "[$inst getName] has no clocked interface registers"
+        }
+        dict set leads [$inst getName] [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $macro}]
+    }
+    unset_disable_timing $idle
+    return $leads
 }

@@ -1,0 +1,156 @@
+# Timing ECO on the routed layout
+
+define_corners slow fast
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+}
+read_db $::env(PREVIOUS_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::sta_gated_clock_checks_enabled 0
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] read_constraints.tcl]
+read_constraints
+source [file join [file dirname [info script]] even_sites.tcl]
+source [file join [file dirname [info script]] macro_registers.tcl]
+
+# Bar withdrawn cells and cells that no step may pick
+set barred [split [string trim [read [open $::env(WITHDRAWN_LIST)]]] "\n"]
+foreach pattern [concat $barred $::env(BARRED_CELLS) SDFH*] {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells]} {
+        set_dont_use $cells
+    }
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Extract the routed wires and time them at both corners
+# One extraction serves both corners, since the rules describe a single wire corner.
+proc extract_routed {args} {
+    set spef [file rootname $::env(STAGE_DB)].spef
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$args
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+}
+
+proc report_timing_summary {when} {
+    puts "ECO timing $when"
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_checks -path_delay min -scene fast -digits 1 -group_path_count 5 -format end
+    report_checks -path_delay max -scene slow -digits 1 -group_path_count 5 -format end
+}
+
+extract_routed
+report_timing_summary "before repair"
+
+# Note each cell's place and size, to find what a round touches
+proc note_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    }
+    return $cells
+}
+
+# Take the wires off every net of a new, moved or resized cell, so that the router lays them again
+proc unwire_touched {before} {
+    set touched {}
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+        if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
+        incr cells
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    set unwired 0
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unwired
+        }
+    }
+    puts "ECO: $cells cells new, moved or resized, wires taken off $unwired of their [dict size $touched] nets"
+}
+
+set block [ord::get_db_block]
+set clock_name [get_name [lindex [all_clocks] 0]]
+set lead_corner $::env(SKEW_LEAD_CORNER)
+set trunk_names [lmap inst [$block getInsts] {
+    if {[string match clock_trunk_* [$inst getName]]} { $inst getName } else continue
+}]
+set other_corner [expr {$lead_corner eq "fast" ? "slow" : "fast"}]
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    # Stop once timing and the macro leads are met on the extracted wires
+    set extracted [macro_leads $clock_name $lead_corner]
+    set other_extracted [macro_leads $clock_name $other_corner]
+    set leads_met 1
+    dict for {name lead} $extracted {
+        if {$lead < $::env(SKEW_LEAD_MIN) || $lead > $::env(SKEW_LEAD_MAX)
+                || [dict get $other_extracted $name] > $::env(CTS_MACRO_LEAD_OTHER_MAX)} {
+            set leads_met 0
+        }
+    }
+    if {$leads_met && [worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+        puts "ECO: timing and macro leads met after [expr {$round - 1}] rounds"
+        break
+    }
+
+    set before [note_cells]
+    global_route -start_incremental
+    remove_fillers
+
+    # Set the macro leads again, each aimed off by the error of its placement estimate against the extracted tree
+    # Leads set on estimates alone came out 9 to 26 ps at FF on the routed tree, against 15 to 25.
+    if {!$leads_met} {
+        set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+        estimate_parasitics -placement
+        set estimated [macro_leads $clock_name $lead_corner]
+        set other_estimated [macro_leads $clock_name $other_corner]
+        set offsets {}
+        dict for {name lead} $extracted {
+            set other [dict get $other_extracted $name]
+            dict set offsets $name [list [expr {$lead - [dict get $estimated $name]}] \
+                [expr {$other - [dict get $other_estimated $name]}]]
+            puts [format "ECO lead: %s leads by %.1f ps extracted, %.1f ps estimated (%.1f and %.1f ps at %s)" $name \
+                $lead [dict get $estimated $name] $other [dict get $other_estimated $name] $other_corner]
+        }
+        tune_macro_leads $clock_name $lead_corner $trunk_names -placement $offsets
+
+        # Moved cells now overlap the wires of their neighbours, which the extraction must accept until the nets
+        # are routed again. Nets of new cells keep their placement estimates until then.
+        extract_routed -allow_connection_faults
+    }
+
+    # Repair hold, then setup, on the extracted wires
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -hold_missed_only
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    legalize_on_even_sites
+    unwire_touched $before
+    global_route -end_incremental -congestion_report_file [file rootname $::env(STAGE_DB)]_congestion.rpt
+
+    # Fill again, then route the open nets in detail
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc [file rootname $::env(STAGE_DB)]_drc.rpt -verbose 1
+    check_antennas
+
+    extract_routed
+    report_timing_summary "after round $round"
+}
+
+write_db $::env(STAGE_DB)
+write_def $::env(STAGE_DEF)
