@@ -164,6 +164,7 @@ module ltm_collapse (
     reg  [2:0]  tail;
     reg  [3:0]  buffered;
     reg         out_valid;
+    reg         reset_pending;
     reg  [25:0] out_entry;
     reg         room;
 
@@ -188,6 +189,12 @@ module ltm_collapse (
     wire [4:0] busy_total = {1'b0, buffered} + {4'b0, push} + 5'd1;
     wire       room_next = out_free ? free_total <= 5'd3 : busy_total <= 5'd3;
 
+    // Hold tvalid low from the edge that samples rst_n until the unit's own
+    // reset, which a one-cycle reset reaches two edges later
+    always @(posedge clk) begin
+        reset_pending <= ~rst_n;
+    end
+
     always @(posedge clk) begin
         if (reset) begin
             head <= 3'd0;
@@ -207,7 +214,7 @@ module ltm_collapse (
                 out_entry <= refill;
             end
             buffered <= buffered_next;
-            out_valid <= out_valid_next & rst_n;
+            out_valid <= out_valid_next & rst_n & ~reset_pending;
             room <= room_next;
         end
     end

@@ -37,6 +37,7 @@ module ltm_input (
 
     reg        ready;
     reg        settled;
+    reg        reset_pending;
     reg  [1:0] state;
     reg  [8:0] beats;
     reg  [14:0] lines;
@@ -220,14 +221,17 @@ module ltm_input (
     end
 
     // Ready for the next cycle, after the settle time of the reset. The port
-    // pin rst_n enters directly, so that tready falls one edge after it.
+    // pin rst_n enters directly, so that tready falls one edge after it. A
+    // one-cycle reset reaches the unit's own reset two edges later, so
+    // reset_pending keeps tready low in between.
     wire room_after_push = count + 3'd1 - {2'b0, pop} <= 3'd3;
     wire room_without_push = count - {2'b0, pop} <= 3'd3;
     wire next_done = (state == DONE) ? ~frame_done | held_valid : (frame_over | cut_now);
 
     always @(posedge clk) begin
+        reset_pending <= ~rst_n;
         settled <= ~reset;
-        ready <= rst_n & ~reset & settled & ~next_done & (push ? room_after_push : room_without_push);
+        ready <= rst_n & ~reset_pending & ~reset & settled & ~next_done & (push ? room_after_push : room_without_push);
     end
 
     assign s_axis_tready = ready;

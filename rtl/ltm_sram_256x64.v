@@ -58,7 +58,7 @@ module ltm_sram_256x64 (
 
     always @(posedge clk) begin
         enable_held <= request_next & advance_next & ~test_mode & ~reset;
-        read_served <= enable_held & ~write_held;
+        read_served <= enable_held & ~write_held & ~reset;
     end
 
     fakeram_256x64 u_macro (
