@@ -64,7 +64,8 @@
       "+test=stalls +bubble_pct=30 +stall_pct=40 +seed=1",
       "+test=stalls +bubble_pct=30 +stall_pct=40 +seed=2",
       "+test=reset +bubble_pct=10 +stall_pct=10 +seed=7",
-      "+test=irregular +bubble_pct=10 +stall_pct=10 +seed=8"
+      "+test=irregular +bubble_pct=10 +stall_pct=10 +seed=8",
+      "+test=heights +bubble_pct=10 +stall_pct=10 +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

@@ -314,6 +314,24 @@ def case_spot(count):
                     "then texture just below full scale with the strong curve")
 
 
+def case_heights(count):
+    events = []
+
+    # end line 0 on the frame start beat
+    events += packet(settings(count, 64, 64, detail_curve()), count)
+    lines = frame_lines(natural(64, 64, 1000))
+    lines[0] = [lines[0][0]._replace(last=True)]
+    events += flatten(lines)
+
+    # cut a 96-line frame at a line boundary after 64 lines
+    events += packet(settings(count, 64, 96, strong_curve()), count)
+    events += flatten(frame_lines(natural(64, 96, 1001))[:64])
+    events += packet(settings(count, 64, 64, detail_curve()), count)
+    events += flatten(frame_lines(natural(64, 64, 1002)))
+    return events, "one-beat first line at W=64 H=64, a frame of H=96 cut after 64 lines, " \
+        "a last frame from the held start"
+
+
 CASES = {
     "workload": case_workload,
     "identity": case_identity,
@@ -325,6 +343,7 @@ CASES = {
     "reset": case_reset,
     "irregular": case_irregular,
     "spot": case_spot,
+    "heights": case_heights,
 }
 
 

@@ -68,6 +68,7 @@ module ltm_tb;
   int bubble_pct = 0;
   int stall_pct = 0;
   int progress_beats = 512;
+  int reset_cycles = RESET_CYCLES;
   real period_ns = 1.0;
   longint widest_line = 0;
   bit started = 1'b0;
@@ -229,12 +230,15 @@ module ltm_tb;
     void'($value$plusargs("stall_pct=%d", stall_pct));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("progress=%d", progress_beats));
+    void'($value$plusargs("reset_cycles=%d", reset_cycles));
     if (bubble_pct < 0 || bubble_pct > 95 || stall_pct < 0 || stall_pct > 95)
       fail($sformatf("bubble_pct %0d or stall_pct %0d outside 0 to 95", bubble_pct, stall_pct));
     if (period_ns <= 0.0)
       fail("period_ns must be positive");
     if (progress_beats < 1)
       fail("progress must be at least 1");
+    if (reset_cycles < 1 || reset_cycles > 1000)
+      fail($sformatf("reset_cycles %0d outside 1 to 1000", reset_cycles));
 
     random_state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
     if (random_state == 0)
@@ -244,8 +248,8 @@ module ltm_tb;
     read_case_file();
     load_case();
     $display("[0] case %s: %s", test_name, case_description);
-    $display("[0] seed %0d, bubble_pct %0d, stall_pct %0d, period %0.3f ns",
-             seed, bubble_pct, stall_pct, period_ns);
+    $display("[0] seed %0d, bubble_pct %0d, stall_pct %0d, period %0.3f ns, reset_cycles %0d",
+             seed, bubble_pct, stall_pct, period_ns, reset_cycles);
 
     started = 1'b1;
     forever #(period_ns / 2.0) clk = ~clk;
@@ -284,7 +288,7 @@ module ltm_tb;
     end else if (word[35]) begin
       stimulus_index++;
       drive_rst_n = 1'b0;
-      reset_countdown = RESET_CYCLES;
+      reset_countdown = reset_cycles;
       segment_switches++;
       line_reference_valid = 1'b0;
       line_boundary = 1'b1;
