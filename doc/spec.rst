@@ -301,8 +301,10 @@ The line length comes from W, and s_axis_tlast is checked against it.
 Reset
 ~~~~~
 
-rst_n is synchronous and active low. It is registered at the west edge and
-fanned out through replicated registers. While it is asserted, and for
+rst_n is synchronous and active low, and a reset of a single cycle is
+enough. It is registered at the west edge and fanned out through replicated
+registers, so the units see it two edges after the port. While it is
+asserted, and for
 RESET_SETTLE cycles (4) after it is released, s_axis_tready and m_axis_tvalid
 are low. A reset drops every frame and packet in progress, and returns both
 register sets to their reset values with the complete flag clear. The SRAM
@@ -895,3 +897,17 @@ Laplacians, recomputes r_k instead of storing it, and keeps about 1,600 cells
 of SRAM interface, capture and holding registers and about 1,400 flops of word
 registers beside its macros. REMAP_LEVELS is 6, the accepted value nearest to
 the planned 50,000 cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 81acd11, with REMAP_LEVELS = 6. The last change
+before the freeze came from a failing test: a reset of one cycle let
+s_axis_tready and m_axis_tvalid rise before the units' own reset arrived,
+and let an SRAM wrapper keep a read that was enabled just before it. The
+first whole sign-off run and the layout runs after it called for no change
+to rtl/, and the mutants that survive the bench are answered with tests,
+never with changes to the design. From the freeze on, a change to rtl/ needs
+a reason from a sign-off or layout report, a review finding or a failing
+test, and its commit message must name that reason. You can list every
+change since the freeze with ``git log 81acd11.. -- rtl/``.
