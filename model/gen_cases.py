@@ -257,8 +257,22 @@ def case_reset(count):
     last = settings(count, 128, 64, random_curve(rng), random_levels(rng, count))
     events += flatten(lines[:3]) + packet(last, count) + flatten(lines[3:])
     events += flatten(frame_lines(natural(128, 64, 803)))
+
+    # cut frames by resets at spread lines and beats, so that some land on a macro read
+    cuts = [(64, 12, 3), (64, 17, 29), (64, 10, 14), (128, 21, 40), (64, 14, 25), (64, 19, 1),
+            (64, 11, 19), (128, 13, 57), (64, 23, 12), (64, 16, 6), (64, 20, 22)]
+    for i, (width, line, beat) in enumerate(cuts):
+        curve = strong_curve() if i % 2 else detail_curve()
+        events += packet(settings(count, width, 64, curve), count)
+        events += flatten(frame_lines(natural(width, 64, 810 + i)))[:line * width // 2 + beat]
+        events.append(RESET)
+
+    # finish with a whole frame after the last cut
+    events += packet(settings(count, 64, 64, strong_curve()), count)
+    events += flatten(frame_lines(natural(64, 64, 830)))
     return events, "reset in mid-frame, reset in mid-packet, identity frame at W=512 cut " \
-        "after 8 lines, packet with a wrong length, frame start right after a reset"
+        "after 8 lines, packet with a wrong length, frame start right after a reset, " \
+        f"{len(cuts)} frames cut by a reset at spread lines and beats, a whole frame"
 
 
 def case_irregular(count):

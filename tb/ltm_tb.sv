@@ -6,6 +6,7 @@ module ltm_tb;
   localparam int STIMULUS_DEPTH = 1 << 18;
   localparam int EXPECTED_DEPTH = 1 << 18;
   localparam int RESET_CYCLES = 8;
+  localparam int RESET_LENGTHS [3] = '{1, 2, 8};
   localparam int RESET_SETTLE = 4;
   localparam int PAUSE_CYCLES = 300;
   localparam int QUIET_CYCLES = 2000;
@@ -14,7 +15,8 @@ module ltm_tb;
 
   // rst_n is registered at the block's edge, so the first rising edge that
   // samples it low still shows the handshake that the block set up before it.
-  // The first reset starts from an unknown state and is judged from its last edge.
+  // The first reset starts from an unknown state and is judged from its last
+  // edge, or from the release when that edge is its only one.
   localparam int RESET_ENTRY_EDGES = 1;
 
   localparam logic [39:0] STIMULUS_EMPTY = 40'hE0_0000_0000;
@@ -68,7 +70,8 @@ module ltm_tb;
   int bubble_pct = 0;
   int stall_pct = 0;
   int progress_beats = 512;
-  int reset_cycles = RESET_CYCLES;
+  int reset_cycles = 0;
+  bit reset_drawn = 1'b0;
   real period_ns = 1.0;
   longint widest_line = 0;
   bit started = 1'b0;
@@ -93,6 +96,10 @@ module ltm_tb;
   int stimulus_index = 0;
   int expected_index = 0;
   int reset_countdown = RESET_CYCLES;
+  int reset_length = RESET_CYCLES;
+  int reset_order [3] = RESET_LENGTHS;
+  int resets_drawn = 0;
+  int resets_of_length [3] = '{0, 0, 0};
   int segment_switches = 0;
   int reset_edges = 0;
   int release_edges = RESET_SETTLE;
@@ -134,6 +141,12 @@ module ltm_tb;
     random_state = random_state ^ (random_state >> 17);
     random_state = random_state ^ (random_state << 5);
     return int'(random_state % 100);
+  endfunction
+
+  function automatic string cycles_text(input int count);
+    if (count == 1)
+      return "1 cycle";
+    return $sformatf("%0d cycles", count);
   endfunction
 
   function automatic string gains(input logic [23:0] data);
@@ -230,15 +243,18 @@ module ltm_tb;
     void'($value$plusargs("stall_pct=%d", stall_pct));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("progress=%d", progress_beats));
-    void'($value$plusargs("reset_cycles=%d", reset_cycles));
+    if ($value$plusargs("reset_cycles=%d", reset_cycles)) begin
+      if (reset_cycles < 1 || reset_cycles > 1000)
+        fail($sformatf("reset_cycles %0d outside 1 to 1000", reset_cycles));
+    end else begin
+      reset_drawn = test_name == "reset";
+    end
     if (bubble_pct < 0 || bubble_pct > 95 || stall_pct < 0 || stall_pct > 95)
       fail($sformatf("bubble_pct %0d or stall_pct %0d outside 0 to 95", bubble_pct, stall_pct));
     if (period_ns <= 0.0)
       fail("period_ns must be positive");
     if (progress_beats < 1)
       fail("progress must be at least 1");
-    if (reset_cycles < 1 || reset_cycles > 1000)
-      fail($sformatf("reset_cycles %0d outside 1 to 1000", reset_cycles));
 
     random_state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
     if (random_state == 0)
@@ -248,8 +264,15 @@ module ltm_tb;
     read_case_file();
     load_case();
     $display("[0] case %s: %s", test_name, case_description);
-    $display("[0] seed %0d, bubble_pct %0d, stall_pct %0d, period %0.3f ns, reset_cycles %0d",
-             seed, bubble_pct, stall_pct, period_ns, reset_cycles);
+    $display("[0] seed %0d, bubble_pct %0d, stall_pct %0d, period %0.3f ns, %s",
+             seed, bubble_pct, stall_pct, period_ns,
+             reset_drawn ? "reset lengths 1, 2 and 8 in a drawn order"
+                         : $sformatf("reset_cycles %0d", reset_cycles > 0 ? reset_cycles : RESET_CYCLES));
+
+    // hold rst_n for the first reset
+    reset_length = next_reset_length();
+    reset_countdown = reset_length;
+    $display("[0] first reset holds rst_n low for %s", cycles_text(reset_length));
 
     started = 1'b1;
     forever #(period_ns / 2.0) clk = ~clk;
@@ -264,6 +287,34 @@ module ltm_tb;
     s_axis_tuser <= drive_user;
     m_axis_tready <= drive_ready;
   end
+
+  // pick the length of the next reset
+  function automatic int next_reset_length();
+    int length;
+    int pick;
+    int swap;
+
+    if (!reset_drawn)
+      return reset_cycles > 0 ? reset_cycles : RESET_CYCLES;
+
+    // Each group of three resets takes every length once, so that a seed
+    // cannot leave out the one-cycle reset.
+    if (resets_drawn % 3 == 0) begin
+      reset_order = RESET_LENGTHS;
+      for (int i = 2; i > 0; i--) begin
+        pick = next_random() % (i + 1);
+        swap = reset_order[i];
+        reset_order[i] = reset_order[pick];
+        reset_order[pick] = swap;
+      end
+    end
+    length = reset_order[resets_drawn % 3];
+    resets_drawn++;
+    for (int i = 0; i < 3; i++)
+      if (RESET_LENGTHS[i] == length)
+        resets_of_length[i]++;
+    return length;
+  endfunction
 
   // present the next stimulus word
   task automatic fetch(input bit bubbles);
@@ -288,7 +339,8 @@ module ltm_tb;
     end else if (word[35]) begin
       stimulus_index++;
       drive_rst_n = 1'b0;
-      reset_countdown = reset_cycles;
+      reset_length = next_reset_length();
+      reset_countdown = reset_length;
       segment_switches++;
       line_reference_valid = 1'b0;
       line_boundary = 1'b1;
@@ -330,8 +382,8 @@ module ltm_tb;
     resets_done++;
     output_line = 0;
     output_beat = 0;
-    $display("[%0d] reset %0d: %0d expected beats of segment %0d were not delivered before it",
-             cycle, resets_done, skipped, segment - 1);
+    $display("[%0d] reset %0d of %s: %0d expected beats of segment %0d were not delivered before it",
+             cycle, resets_done, cycles_text(reset_length), skipped, segment - 1);
   endtask
 
   // compare one output beat
@@ -409,7 +461,7 @@ module ltm_tb;
       if (rst_n === 1'b0) begin
         reset_edges++;
         release_edges = 0;
-        if (checking ? reset_edges > RESET_ENTRY_EDGES : reset_edges >= RESET_CYCLES) begin
+        if (reset_edges > RESET_ENTRY_EDGES && (checking || reset_edges >= reset_length)) begin
           low_required = 1'b1;
           checking = 1'b1;
         end
@@ -417,6 +469,7 @@ module ltm_tb;
         reset_edges = 0;
         if (release_edges < RESET_SETTLE) begin
           low_required = 1'b1;
+          checking = 1'b1;
           release_edges++;
         end
       end
@@ -544,6 +597,9 @@ module ltm_tb;
   task automatic finish_run();
     $display("[%0d] case %s: %0d beats checked in %0d frames and %0d segments, %0d beats in, %0d resets, %0d pauses",
              cycle, test_name, beats_checked, frames_out, segment + 1, beats_in, resets_done, pauses_done);
+    if (reset_drawn)
+      $display("[%0d] resets of 1, 2 and 8 cycles, the first reset included: %0d, %0d and %0d",
+               cycle, resets_of_length[0], resets_of_length[1], resets_of_length[2]);
     if (test_name == "workload") begin
       if (lines_measured == 0)
         fail("no pair of consecutive lines was timed");
