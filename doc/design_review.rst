@@ -7,8 +7,9 @@ the clock and power plans, and the block's own hazards. Each row below is a
 fault that a case showed, with the fix that the design carries and the test or
 run that covers it. Rows 1 to 11 come from the first review of the plan, rows
 12 to 14 from a second reading of the plan and the requirements, in which
-nothing was run, and rows 15 and 16 from the architecture that the
-specification gives, which changed the plan. The column "Status" says what
+nothing was run, rows 15 and 16 from the architecture that the
+specification gives, which changed the plan, and row 17 from a testbench run
+with one-cycle resets. The column "Status" says what
 has been run on the current design, as recorded in runs/runs.rst.
 
 .. list-table::
@@ -42,7 +43,9 @@ has been run on the current design, as recorded in runs/runs.rst.
      - Bench runs ``frames`` (identity frames after a curved one) and
        ``reset``; an RTL assertion that no coarse row is read before the
        frame produced it; gate-level runs from random and all-ones memories.
-     - bench runs frames and reset pass, assertion in the RTL; gate-level runs pending the whole sign-off run
+     - passes: bench runs frames and reset, assertion in the RTL; every
+       bench run on the synthesized and the final netlist from random and
+       all-ones memories (full2-k6)
    * - 3
      - One shared read path carries one 128-bit word per cycle, but levels 1
        and 2 need about 1.7 words per cycle at K = 10, so the level filter
@@ -125,7 +128,9 @@ has been run on the current design, as recorded in runs/runs.rst.
        the cell estimate and the channel area.
      - Hold at FF in the routed sign-off run; the project's skew report with
        macro clock pins.
-     - open: hold at FF not read yet; after routing the macros lead by 20 to 157 ps at SS
+     - passes: hold at FF +2.4 ps, the worst path of the block, into the S3
+       macro (full2-k6); macro leads 15.4 to 20.8 ps at FF and skew 69.0 ps
+       at SS over all sinks (eco-k6)
    * - 11
      - A stage of 900 ps of logic missed by about 100 ps once the scan flop's
        clock-to-output and setup, the uncertainty and the 5% derate were
@@ -190,3 +195,18 @@ has been run on the current design, as recorded in runs/runs.rst.
      - δ_2 = 4, in the specification and the model.
      - Every bench run against the model.
      - passes: every bench run
+   * - 17
+     - A reset of one cycle reaches the units' own reset two edges after
+       rst_n. In the edge between, s_axis_tready and m_axis_tvalid could rise,
+       and an SRAM wrapper loaded a read enabled just before the reset into
+       its cleared head register, so every later word of that macro came one
+       read late.
+     - high
+     - The input and collapse units hold their ports low with a register of
+       rst_n until their own reset arrives, and the wrappers clear
+       read_served on reset (81acd11). The specification allows a reset of a
+       single cycle.
+     - Bench run ``reset``, whose resets take 1, 2 and 8 cycles and cut
+       eleven frames at different lines and beats.
+     - passes: bench run reset on 81acd11; it fails on the RTL before it and
+       on the RTL with the wrappers' fix alone taken back (tb/README.rst)

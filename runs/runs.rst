@@ -143,6 +143,39 @@ detailed routing.
      - 0
      - not recorded
      - not recorded
+   * - `nest-k6`_
+     - d386134 RTL, dafd255 scripts
+     - 6
+     - routed ECO, skew
+     - +11.0 (SS, flow extraction)
+     - 0
+     - +5.0 (FF, flow extraction)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - `eco-k6`_
+     - 81acd11 RTL, dafd255 scripts
+     - 6
+     - routed ECO, GDS, layout checks
+     - +32.8 (SS, flow extraction)
+     - 0
+     - +5.2 (FF, flow extraction)
+     - 267 tracks at global route
+     - 0
+     - 136,988
+     - not recorded
+   * - `full2-k6`_
+     - 643267e
+     - 6
+     - whole sign-off run
+     - +52.3 (SS)
+     - 0
+     - +2.4 (FF)
+     - n/a
+     - 0 judged
+     - 107,522 (synthesis)
+     - 22,080
 
 synth-k8-first
 --------------
@@ -319,7 +352,11 @@ mutants 346 s, flow through placement 66 s, equivalence, early check,
 floorplan check 16 s), ``5 passed, 0 failed``. The same on 0a6ea5c took
 784 s and on ddb71c4, with the port buffers and the new hold repair, 807 s
 (sign-off checks 376 s, flow 75 s, equivalence 54 s, early check 285 s,
-floorplan check 17 s), each ``5 passed, 0 failed``.
+floorplan check 17 s), each ``5 passed, 0 failed``. On 6a43d5e, with the coverage
+check added to the sign-off step and the longer reset run, it took 930 s
+beside a whole sign-off run (sign-off checks 390 s, with coverage done 57 s
+into them; flow 114 s, equivalence 60 s, early check 343 s, floorplan
+check 23 s), ``5 passed, 0 failed``.
 
 route-k6-leads
 --------------
@@ -501,3 +538,154 @@ input hold path looked 15 ps better in the flow than at sign-off. The macro
 lead chains had given a buffer and its net one name, as the trunk had before.
 A hold margin of 15 ps added 8,765 buffers and cost 38 ps of setup at global
 route, so the margin is 10 ps and three paths at FF remain.
+
+nest-k6
+-------
+
+The layout of d386134's RTL with three changes to the flow (0484573 and
+dafd255), each read first on the database it changes.
+
+The grid's via stacks from the M5 straps to M8 were the DRC markers of
+`full-k6`_. A short odb script over the grid database of the new floorplan
+(not part of the flow) gave, before and after ``-cut_pitch {0.078 0.078}
+-max_rows 7`` on that connection:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid figure
+     - Before
+     - After
+   * - tallest M6 landing (deck: 640 nm at most)
+     - 1,572 nm
+     - 522 nm
+   * - closest V6 cuts (deck: 45 nm at least)
+     - 34 nm
+     - 46 nm
+   * - V6 cuts
+     - 65,280
+     - 9,520
+
+The skew of `route-k6-leads`_ came from gates behind gates. Every slice's
+pipeline gate drives about 1,700 registers directly and about 80 gates of
+word fields, and these inner gates were built in the same call as the outer
+ones. On the tree's estimates at SS the pipeline gates' own registers then
+arrived at 565 to 585 ps, other gated registers at about 610 to 640 ps, and
+registers behind two gates at 660 to 701 ps. Building the 498 inner branches
+first and the 107 outer ones after them put every register within 640 to
+676 ps on the same estimates. The macro lead search now also holds the SS
+lead to 36 ps, because the macro whose FF lead was 24.7 ps led by 47.1 ps at
+SS and was the earliest sink.
+
+The routed layout then goes through the new ECO stage (``make route``,
+stage 8_eco, 2.5 minutes at 8 threads): on extracted wires hold at FF was
+-12.6 ps before it and +5.0 ps after three rounds, setup at SS +11.0 ps.
+``make skew`` on the result::
+
+    PASS skew slow: latency 556.9 to 619.2 ps, mean 595.2 ps at the registers, spread 62.2 ps over all sinks, limit 80 ps
+    PASS skew fast: latency 330.4 to 374.8 ps, mean 360.8 ps at the registers, spread 44.4 ps over all sinks, limit 80 ps
+    PASS skew fast: macro clocks lead their registers by 15.6 to 23.0 ps, target 15 to 25 ps
+
+eco-k6
+------
+
+The layout of the frozen RTL (81acd11) with the scripts of dafd255,
+``make gds`` from synthesis in 9.5 minutes at 8 threads. Synthesis gave
+107,538 cells with 27,971 registers. Global route left 267 tracks of
+overflow, which detailed routing absorbed with 0 violations, and setup was
++5.7 ps and hold +3.9 ps after it on global-route estimates. The ECO stage
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, flow's rules
+     - Before the ECO
+     - After round 4
+   * - setup at SS (ps)
+     - +32.5
+     - +32.8
+   * - hold at FF (ps)
+     - -0.6
+     - +5.2
+   * - macro leads at FF (ps)
+     - 17.0 to 25.1 (41.3 at SS)
+     - 15.4 to 20.8
+
+Round 3 set the leads again and broke hold by 1.8 ps, which round 4
+repaired. ``make skew`` and ``make check-final``::
+
+    PASS skew slow: latency 589.6 to 658.7 ps, mean 633.0 ps at the registers, spread 69.0 ps over all sinks, limit 80 ps
+    PASS skew fast: latency 351.7 to 396.0 ps, mean 385.1 ps at the registers, spread 44.3 ps over all sinks, limit 80 ps
+    PASS skew fast: macro clocks lead their registers by 15.4 to 20.8 ps, target 15 to 25 ps
+    PASS skew fast: 786 port registers in mode func within 18.9 ps of the mean (u_config.range_good$_DFFE_PP_), limit 50.0 ps
+    PASS slvt share: 12.0% of 136988 cells, limit 28%
+    PASS one-site gaps: 0 one-site gaps, 0 FILLERxp5, 0 open sites in all
+    PASS clock gating: 27300 of 27971 flops behind 605 clock gates (97.6%), floor 40%
+
+The flow's extraction is not sign-off's, so these slacks are the flow's own
+view; the sign-off figures of this layout are in `full2-k6`_.
+
+full2-k6
+--------
+
+The whole sign-off run on the layout of `eco-k6`_, from a clean clone of
+643267e with the build folder linked in::
+
+    make signoff SIGNOFF_ARGS=--record THREADS=8
+
+It took 147 minutes at three jobs, beside CI and the scan shift simulation.
+No check failed on the design. Every FAIL was the pending list's own item,
+``nothing fails under the pending row``, so the verdict was SIGNOFF FAIL
+until the rows were removed (1f27c36)::
+
+    PASS  size, design, placement, lvs, grid, electrical, parasitics, corners,
+          macros, bench, coverage, routing, exceptions, constrained, clocks,
+          sdc, mutants, goals
+    FAIL  structure, crossings, equiv, slack, power, ir, rtl, gatesim, drc, record
+            fail pending/*: nothing fails under the pending row ltm:NAME: remove the row
+    N/A   lock (the clone had no lock folder beside it), rebuilt, frozen, antenna, levels, faults
+    figures: bench_line_cycles=256 synth_cells=1.0752e+05 die_area_um2=71637 core_area_um2=70310
+             cell_area_um2=22080 power_mw=172.17 setup_slack_ns=0.052327 hold_slack_ns=0.002376
+
+The items behind those lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup +52.3 ps at SS (s_axis_tdata[0] to u_config.shadow_complete),
+       hold +2.4 ps at FF (u_sram_s3.data_held[9] to the S3 macro's
+       wd_in[9]), +6.1 ps at SS and +6.6 ps at TT; shift mode the same hold
+       and +7.45 ns setup
+   * - ir
+     - VDD 1.90%, VSS 2.09% (limit 3%), static, fed from the 23 M9 pins
+   * - drc
+     - 258 rules on 151 of 752 windows, 0 judged markers, 70,552 in the 12
+       rules that stock blocks break too
+   * - rtl, equiv
+     - 28 of 28 outputs and 1,968 of 1,968 macro inputs proved; the final
+       netlist against the synthesized one in full, against the RTL with 1,309
+       of 85,909 compare points resting on 64 random runs of 20,000 cycles
+   * - gatesim
+     - all 12 runs pass on the synthesized and the final netlist from seeds
+       1 to 3 and from all-ones memories
+   * - power
+     - 172.2 mW on test=workload at TT, 104.1 mW of it the macros
+   * - coverage, mutants
+     - lines 100%, branches 98.9%; 27 of 30 and 19 of 20 mutants caught
+
+The project's own checks then ran from the same make call: ``make
+check-final`` and ``make skew`` as in `eco-k6`_, the four-state reset
+simulation (XPROP PASS on the RTL and the synthesized netlist) and the scan
+shift simulation on the final netlist (SCAN PASS, all eight chains of 3,496 to
+3,497 flops, 305 s of simulation after a 12-minute build). The make call
+ended with::
+
+    sign-off: SIGNOFF FAIL, 0 of the project's own checks failed
+
+The bench of this run is that of 643267e. The reset run of 6a43d5e, with
+one-cycle resets and eleven cut frames, joined after it, and `full3-k6`_ runs
+it.
