@@ -356,7 +356,8 @@ floorplan check 17 s), each ``5 passed, 0 failed``. On 6a43d5e, with the coverag
 check added to the sign-off step and the longer reset run, it took 930 s
 beside a whole sign-off run (sign-off checks 390 s, with coverage done 57 s
 into them; flow 114 s, equivalence 60 s, early check 343 s, floorplan
-check 23 s), ``5 passed, 0 failed``.
+check 23 s), ``5 passed, 0 failed``. On fb11ee0, with the pending list
+gone, it took 923 s beside a whole sign-off run, ``5 passed, 0 failed``.
 
 route-k6-leads
 --------------
@@ -687,5 +688,4 @@ ended with::
     sign-off: SIGNOFF FAIL, 0 of the project's own checks failed
 
 The bench of this run is that of 643267e. The reset run of 6a43d5e, with
-one-cycle resets and eleven cut frames, joined after it, and `full3-k6`_ runs
-it.
+one-cycle resets and eleven cut frames, joined after it.
