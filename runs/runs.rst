@@ -176,6 +176,17 @@ detailed routing.
      - 0 judged
      - 107,522 (synthesis)
      - 22,080
+   * - `full3-k6`_
+     - 1f27c36
+     - 6
+     - whole sign-off run, SIGNOFF PASS
+     - +52.3 (SS)
+     - 0
+     - +2.4 (FF)
+     - n/a
+     - 0 judged
+     - 107,522 (synthesis)
+     - 22,080
 
 synth-k8-first
 --------------
@@ -689,3 +700,30 @@ ended with::
 
 The bench of this run is that of 643267e. The reset run of 6a43d5e, with
 one-cycle resets and eleven cut frames, joined after it.
+
+full3-k6
+--------
+
+The whole sign-off run on the same layout after the pending rows were
+removed and runs/signoff.csv was recorded, from a clean clone of 1f27c36 with
+the build folder linked in and the lock folder beside it::
+
+    signoff run signoff/ltm.toml -j 3 --out build/signoff/ltm2
+
+It took 136 minutes at three jobs, 59 of them beside a CI run. Every figure
+equals that of `full2-k6`_, and the record check found all 13 within their
+bounds::
+
+    PASS  lock, size, design, structure, placement, grid, crossings, equiv, lvs,
+          rtl, macros, power, electrical, parasitics, slack, corners, coverage,
+          bench, ir, routing, exceptions, constrained, clocks, sdc, gatesim,
+          mutants, drc, goals, record
+    N/A   frozen, antenna, rebuilt, levels, faults
+    figures: bench_line_cycles=256 synth_cells=1.0752e+05 die_area_um2=71637 core_area_um2=70310
+             cell_area_um2=22080 power_mw=172.17 setup_slack_ns=0.052327 hold_slack_ns=0.002376
+    SIGNOFF PASS ltm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This run used the bench of 1f27c36, with the reset run of 6a43d5e. The
+project's own checks were not repeated, because the layout is the one they
+passed on in `full2-k6`_. The DRC ran on 151 of the die's 752 windows, as the
+command draws them; the other windows were not checked.
