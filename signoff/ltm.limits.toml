@@ -54,3 +54,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_line_cycles"
 max = 256
+
+# outline at the 52% starting utilization of the frozen netlist (REMAP_LEVELS = 6, 459.3 x 153.1 um core)
+[[goal]]
+figure = "die_area_um2"
+min = 70900
+max = 72400
