@@ -134,6 +134,56 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.def flow/gds.py
 	@tail -1 $(@:.gds=_gds.log)
 gds: $(FLOW)/6_final.gds
 
+# Late kit release views, derived from the installed kit into the build folder
+LATE_KIT = build/late-kit
+KIT_LIBS = $(foreach corner,SS TT FF,$(call cell_libs,R L SL,$(corner)))
+late_libs = $(foreach lib,$(call cell_libs,R L SL,$(1)),$(LATE_KIT)/lib/$(notdir $(lib:.gz=)))
+LATE_SLOW_LIBS = $(call late_libs,SS)
+LATE_FAST_LIBS = $(call late_libs,FF)
+LATE_RC = $(LATE_KIT)/setRC.tcl
+LATE_RULES = $(LATE_KIT)/rcx_patterns.rules
+LATE_WITHDRAWN = $(LATE_KIT)/withdrawn_cells.txt
+.PHONY: late-kit check-late-kit eco eco-gds check-eco
+
+$(LATE_KIT)/late_kit.sum: FORCE
+	$(call stamp,$(KIT_LIBS) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(CELL_LEFS) flow/late_kit.py,)
+$(LATE_WITHDRAWN): $(LATE_KIT)/late_kit.sum
+	@python3 flow/late_kit.py --libs $(KIT_LIBS) --rc $(PLATFORM_DIR)/setRC.tcl --rules $(PLATFORM_DIR)/rcx_patterns.rules \
+	    --lefs $(CELL_LEFS) --out $(LATE_KIT) > $(LATE_KIT)/late_kit.log 2>&1 || { tail -20 $(LATE_KIT)/late_kit.log; exit 1; }
+	@grep -v "cells withdrawn$$" $(LATE_KIT)/late_kit.log
+late-kit: $(LATE_WITHDRAWN)
+
+# Wire capacitance of one long net on M2 and one on M6, with the kit's rules and the late ones
+check-late-kit: $(LATE_WITHDRAWN) $(FLOW)/8_eco.odb
+	@CHECK_DB=$(FLOW)/8_eco.odb CHECK_LAYERS="M2 M6" CHECK_FACTORS="M2 1.12 M6 1.06" CHECK_DIR=$(LATE_KIT) \
+	    KIT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules LATE_RULES=$(LATE_RULES) \
+	    $(PNR_RUN) flow/late_kit_check.tcl > $(LATE_KIT)/check.log 2>&1; status=$$?; \
+	    grep "^late kit\|^PASS\|^FAIL\|^Error" $(LATE_KIT)/check.log; exit $$status
+
+# ECO for the late kit release, on a copy of the frozen routed layout in a folder of its own
+ECO = build/eco
+$(ECO)/eco.sum: $(FLOW)/8_eco.odb $(LATE_WITHDRAWN) FORCE
+	$(call stamp,$(FLOW)/8_eco.odb $(LATE_WITHDRAWN) $(LATE_RC) $(LATE_RULES) $(LATE_SLOW_LIBS) $(LATE_FAST_LIBS) $(SDC) \
+	    flow/eco_late.tcl flow/even_sites.tcl flow/read_constraints.tcl,$(LATE_ECO_VARS) BARRED_CELLS)
+$(ECO)/eco.odb: $(ECO)/eco.sum
+	@echo "stage $(@F)"
+	@cp $(FLOW)/8_eco.odb $(ECO)/frozen.odb
+	@PREVIOUS_DB=$(ECO)/frozen.odb STAGE_DB=$@ STAGE_DEF=$(ECO)/eco.def WITHDRAWN_LIST=$(LATE_WITHDRAWN) \
+	    $(PNR_RUN) flow/eco_late.tcl > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
+	@grep -h "^ECO late\|^worst slack\|^tns" $(ECO)/eco.log
+$(ECO)/eco.def: $(ECO)/eco.odb
+	@test -s $@
+$(ECO)/eco.v: $(ECO)/eco.odb flow/write_netlist.tcl
+	@NETLIST_DB=$< NETLIST_FILE=$@ $(PNR_RUN) flow/write_netlist.tcl > $(@:.v=_netlist.log) 2>&1 \
+	    || { tail -20 $(@:.v=_netlist.log); exit 1; }
+$(ECO)/eco.gds: $(ECO)/eco.def flow/gds.py
+	python3 flow/gds.py --def $< --top $(TOP) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --empty 'fakeram_.*' --out $@ > $(@:.gds=_gds.log) 2>&1 \
+	    || { tail -20 $(@:.gds=_gds.log); exit 1; }
+	@tail -1 $(@:.gds=_gds.log)
+eco: $(ECO)/eco.def $(ECO)/eco.v
+eco-gds: $(ECO)/eco.gds
+
 # Pictures of the layout for the documents
 runs/layout.png: $(FLOW)/6_final.gds $(FLOW)/6_final.def flow/picture.py
 	@mkdir -p $(@D)
@@ -142,14 +192,20 @@ runs/layout.png: $(FLOW)/6_final.gds $(FLOW)/6_final.def flow/picture.py
 picture: runs/layout.png
 layout: gds picture
 
-# Clock skew at both corners, from the routed layout
-skew: $(FLOW)/8_eco.odb
+# Clock skew at both corners, from a routed layout
+define skew_run
 	@failed=0; \
 	for corner in slow fast; do \
-	    SKEW_DB=$< SKEW_CORNER=$$corner SIGNOFF_MODE=func $(PNR_RUN) flow/skew.tcl > $(FLOW)/skew_$$corner.log 2>&1; \
-	    status=$$?; grep "^PASS\|^FAIL\|^skew\|^Error" $(FLOW)/skew_$$corner.log; [ $$status -eq 0 ] || failed=1; \
+	    SKEW_DB=$(1) SKEW_CORNER=$$corner SIGNOFF_MODE=func $(2) $(PNR_RUN) flow/skew.tcl > $(dir $(1))skew_$$corner.log 2>&1; \
+	    status=$$?; grep "^PASS\|^FAIL\|^skew\|^Error" $(dir $(1))skew_$$corner.log; [ $$status -eq 0 ] || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
+endef
+.PHONY: skew-eco check-final-eco scan-shift-frozen scan-shift-eco signoff-frozen signoff-eco
+skew: $(FLOW)/8_eco.odb
+	$(call skew_run,$<,)
+skew-eco: $(ECO)/eco.odb $(LATE_WITHDRAWN)
+	$(call skew_run,$<,SLOW_LIBS="$(LATE_SLOW_LIBS)" FAST_LIBS="$(LATE_FAST_LIBS)" SKEW_RC=$(LATE_RC) SKEW_RULES=$(LATE_RULES))
 
 # Floorplan, scan and layout targets of the routed and filled design
 check-final: $(FLOW)/6_final.def
@@ -157,21 +213,48 @@ check-final: $(FLOW)/6_final.def
 	python3 flow/check_floorplan.py --config flow/config --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	    --withdrawn $(WITHDRAWN_LIST) --synth $(SYNTH_NETLIST) \
 	    --floorplan $(FLOW)/1_floorplan.def --placed $(FLOW)/4_place.def --final $(FLOW)/6_final.def
+check-final-eco: $(ECO)/eco.def $(LATE_WITHDRAWN)
+	python3 flow/check_floorplan.py --config flow/config --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --withdrawn $(LATE_WITHDRAWN) --synth $(SYNTH_NETLIST) \
+	    --floorplan $(FLOW)/1_floorplan.def --placed $(FLOW)/4_place.def --final $(ECO)/eco.def
 
-# Whole sign-off from the RTL to GDS, then the project's own checks
-# Other checks join by OWN_CHECKS += TARGET. A whole run needs about 35 GB at three jobs, so it takes fewer cores.
-OWN_CHECKS = check-final skew xprop scan-shift
+# Outline, pins, macros and power grid of the ECO as frozen, its share of changed instances, and no withdrawn cell
+check-eco: $(ECO)/eco.def $(ECO)/eco.v $(ECO)/eco.gds $(FLOW)/6_final.def $(LATE_WITHDRAWN)
+	python3 tests/cases/eco_bad.py
+	python3 flow/check_eco.py --frozen $(FLOW)/6_final.def --eco $(ECO)/eco.def --netlist $(ECO)/eco.v --gds $(ECO)/eco.gds \
+	    --withdrawn $(LATE_WITHDRAWN) --max-changed-pct $(ECO_CHANGED_MAX)
+scan-shift-frozen: $(FLOW)/8_eco.odb
+	@$(MAKE) --no-print-directory scan-shift SCAN_DB=$<
+scan-shift-eco: $(ECO)/eco.odb
+	@$(MAKE) --no-print-directory scan-shift SCAN_DB=$<
+
+# Whole sign-off of the frozen layout and of the late kit release ECO, each followed by the project's own checks
+# A whole run needs about 25 GB at three jobs, so it takes fewer cores. Give SIGNOFF_ARGS=--record to renew
+# runs/signoff.csv after a change that moves the figures, and --release for a release.
 SIGNOFF_JOBS = 3
-# Give SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS =
-signoff: $(FLOW)/6_final.gds
+define signoff_config
 	@mkdir -p build/signoff
-	@signoff run signoff/ltm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/ltm > build/signoff/ltm.log 2>&1; cat build/signoff/ltm.log
+	@signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+	    cat build/signoff/$(1).log
 	@failed=0; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check SCAN_DB=$(FLOW)/8_eco.odb || { echo "$$check failed"; failed=$$((failed + 1)); }; done; \
-	verdict=$$(tail -n 1 build/signoff/ltm.log | cut -d' ' -f1,2); \
-	echo "sign-off: $$verdict, $$failed of the project's own checks failed"; \
-	[ $$failed -eq 0 ] && { [ "$$verdict" = "SIGNOFF PASS" ] || [ "$$verdict" = "SIGNOFF OPEN" ]; }
+	for check in $(2); do $(MAKE) --no-print-directory $$check || { echo "$$check failed"; failed=$$((failed + 1)); }; done; \
+	verdict=$$(tail -n 1 build/signoff/$(1).log | cut -d' ' -f1,2); \
+	echo "sign-off $(1): $$verdict, $$failed of the project's own checks failed" | tee build/signoff/$(1).verdict; \
+	[ $$failed -eq 0 ] && [ "$$verdict" = "SIGNOFF PASS" ]
+endef
+OWN_CHECKS = check-final skew xprop scan-shift-frozen
+OWN_CHECKS_ECO = check-eco check-final-eco skew-eco scan-shift-eco
+signoff-frozen: $(FLOW)/6_final.gds
+	$(call signoff_config,ltm,$(OWN_CHECKS))
+signoff-eco: $(ECO)/eco.gds $(ECO)/eco.v $(FLOW)/6_final.def
+	$(call signoff_config,ltm_eco,$(OWN_CHECKS_ECO))
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	cat build/signoff/ltm.verdict build/signoff/ltm_eco.verdict; \
+	exit $$status
 
 # Reports at the slow corner, one for each mode
 $(PLACE_REPORTS:.rpt=.sum): $(FLOW)/place_%.sum: $(FLOW)/4_place.odb FORCE

@@ -13,7 +13,10 @@ read_db $::env(SKEW_DB)
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] read_constraints.tcl]
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The late kit release brings its own layer RC and extraction rules
+set rc [expr {[info exists ::env(SKEW_RC)] ? $::env(SKEW_RC) : "$::env(PLATFORM_DIR)/setRC.tcl"}]
+set rules [expr {[info exists ::env(SKEW_RULES)] ? $::env(SKEW_RULES) : "$::env(PLATFORM_DIR)/rcx_patterns.rules"}]
+source $rc
 source [file join [file dirname [info script]] macro_registers.tcl]
 set ::sta_gated_clock_checks_enabled 0
 
@@ -38,7 +41,7 @@ foreach net [$block getNets] {
 if {$routed} {
     # Pass the extraction to the timer through a SPEF file, because extract_parasitics alone may leave timing without wires
     set spef [file rootname $::env(SKEW_DB)]_skew_$corner.spef
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -ext_model_file $rules
     write_spef $spef
     read_spef $spef
     file delete $spef
