@@ -210,3 +210,63 @@ has been run on the current design, as recorded in runs/runs.rst.
        eleven frames at different lines and beats.
      - passes: bench run reset on 81acd11; it fails on the RTL before it and
        on the RTL with the wrappers' fix alone taken back (tb/README.rst)
+   * - 18
+     - The lagged collapse puts the coarse corrections 8 and 24 lines below a
+       horizontal edge. On an 8-stop step at row 64 (K = 6, reset level
+       values, f(d) = d/2, every column equal), row 70 gets +266, or 1.04
+       stops, where a centred collapse gives -141, and row 84 gets +243 where
+       it gives 0. A 2-stop step still differs by 0.40 stop. The
+       specification said that the gain equals a centred filter's where there
+       is no coarse detail, and a ramp cannot show the error.
+     - high
+     - The collapse stays as it is, because a centred one needs about 24
+       lines of the level-0 sum and 8 level-1 lines, about 200 kbit beyond the
+       2K + 4 macros. The specification states the error on both steps as a
+       known property of the block, and the model has a centred collapse as a
+       reference.
+     - Bench run ``ramps``, which now holds both steps, against the model. The
+       case generator prints the largest difference from a centred collapse.
+     - settled in the specification: bench run ramps passes with both steps,
+       and the largest difference is 407 (8 stops) and 102 (2 stops), at row
+       70, on rows 49 to 103. The README and the integration notes do not
+       state it yet.
+   * - 19
+     - The specification said that every stream of a macro has its own
+       classes, but in S3 the g^1 writes use classes 1, 5, 9 and 13 and the
+       g^2 writes 5 and 13. With write allowances of 12 and 16 slots alone, at
+       W = 512 the last g^2 word of row P and word 0 of g^1 row 2P + 6 could
+       both be written in level slot (4P + 21, 13).
+     - medium
+     - The specification gives the write slot that the RTL uses for both, 14
+       slots after the level tag of the word's last column, and no longer
+       makes the claim for S3. The RTL is unchanged.
+     - RTL assertion in the level filter that S3 gets at most one request in
+       a slot, in bench runs ``narrow`` (W = 64) and ``workload`` (W = 512).
+     - holds: both runs pass. On a copy of the RTL that writes every g^2 word
+       16 slots late, the assertion stops both runs in level line 21.
+   * - 20
+     - The latency 3 W/2 + 24 + K holds only when W is a multiple of 32. A
+       line has L' = 16 ceil(W/32) slots, so at W = 72 and K = 6 the first
+       output beat leaves after 174 cycles, not 138.
+     - medium
+     - The specification gives the latency as 3 L' + 24 + K and defines L'
+       with the throughput.
+     - The bench times the first output beat of every frame in the runs
+       without bubbles and backpressure and fails on any difference from
+       3 L' + 24 + K. Bench run ``frames`` now ends with a frame at W = 72.
+     - settled in the specification: 798 cycles at W = 512 (workload), 222 at
+       W = 128 (identity, frames) and 174 at W = 72 (frames). The check fails
+       on a copy of the case that states K = 7.
+   * - 21
+     - Smaller errors in the specification. Macro A is up to 87.5% busy in
+       lines 4q + 6, not 75%, and macro B up to 65.6% in lines 8s + 14, not
+       60%. The read and write classes of the reduce 2 to 3 are two slots
+       apart, not four. Level 3 has an odd number of columns when W is 8 mod
+       16. The level filter interface used an undefined L.
+     - low
+     - Corrected in the specification, which also states that level 3 has
+       an odd number of rows when H is 8 mod 16.
+     - Bench run ``frames`` with a 72 x 72 frame, whose level 3 has 9 rows and
+       9 columns, against the model. The port use is counted from the class
+       tables.
+     - fixed in the specification: bench run frames passes

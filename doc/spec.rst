@@ -150,17 +150,73 @@ scale as l, so 256 is one stop of gain and the range is -8 to +7.996 stops.
 Level 0 must keep pace with the input, so it is computed exactly and centred.
 Levels 1 and 2 are computed exactly at their own level; only their collapse
 into the finer level is late. Near a horizontal edge the coarse corrections
-therefore land 2 δ_1 and 4 δ_2 + 2 δ_1 input lines low, and in regions without
-coarse detail the gain equals that of a centred filter. The lags let the block
-keep about four lines of each level instead of the 24 level-0 lines that a
-centred collapse would need.
+therefore land 2 δ_1 and 4 δ_2 + 2 δ_1 input lines low, below the level-0
+correction that they should complete. The lags let the block keep about four
+lines of each level. A centred collapse would need about 24 lines of the
+level-0 sum and 8 level-1 lines, about 200 kbit beyond the 2K + 4 macros, so
+the lags stay and the error below is a known property of the block.
+
+The table shows the error on a horizontal step edge, for K = 6 with the reset
+level values and f(d) = d/2 (b_s = 128 s, c_s = 128). Every column of the
+frame is equal, with l = 1024 on rows 0 to 63 and l = 1024 + 256 S from row 64
+for a step of S stops. The centred gain is the collapse without lags, g^1 =
+sat_14(ΔL^1 + E(g^2)) and gain = sat_12(ΔL^0 + E(g^1)).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Gain, 8 stops
+     - Centred gain, 8 stops
+     - Gain, 2 stops
+     - Centred gain, 2 stops
+   * - 62
+     - 64
+     - 429
+     - 16
+     - 107
+   * - 63
+     - 384
+     - 492
+     - 96
+     - 123
+   * - 70
+     - 266
+     - -141
+     - 66
+     - -36
+   * - 84
+     - 243
+     - 0
+     - 61
+     - 0
+   * - 92
+     - -231
+     - 0
+     - -58
+     - 0
+
+On both steps the gain differs from the centred gain on rows 49 to 103, and
+most at row 70, by 407 (1.59 stops) for 8 stops and by 102 (0.40 stop) for 2
+stops. The centred gain is non-zero on rows 49 to 79, the block's gain on rows
+61 to 103. Six rows below the step, in the flat part of the image, the block
+raises the gain by 1.04 stops where a centred collapse lowers it by 0.55 stop,
+and 20 rows below the step it gives 0.95 stop where a centred collapse gives
+none. The figures come from the model, which prints them when
+model/gen_cases.py writes the ramps case, and the testbench run
+``+test=ramps +bubble_pct=5 +stall_pct=5 +seed=3`` checks that the RTL gives
+the same gain on both frames. A ramp cannot show the error, because it has no
+Laplacian at levels 1 and 2 away from the frame edges.
 
 Size of a frame
 ~~~~~~~~~~~~~~~
 
-W is a multiple of 8 from 64 to 512 and H a multiple of 8 from 64 to 16384, so
-every level has an even number of rows and columns and level 3 is at least 8 by
-8. Output line n (0 to H-1) carries gain(n, x) for x = 0 to W-1.
+W is a multiple of 8 from 64 to 512 and H a multiple of 8 from 64 to 16384.
+Levels 0 to 2 therefore have an even number of rows and columns, and level 3,
+with H/8 rows and W/8 columns, is at least 8 by 8. Level 3 has an odd number of
+columns when W is 8 mod 16 (9 at W = 72) and an odd number of rows when H is 8
+mod 16. Level 3 is only expanded, never reduced, so the formulas above hold for
+either. Output line n (0 to H-1) carries gain(n, x) for x = 0 to W-1.
 
 Configuration
 -------------
@@ -315,12 +371,15 @@ taken as zero.
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Within a frame the block accepts one image beat per cycle and needs no gap
-between lines when W is a multiple of 32, so a 512-pixel line takes 256 cycles
-and the line period in the sustained workload is 256 cycles. For other widths
-a line takes 16 ceil(W/32) cycles, and s_axis_tready is low for the extra
-cycles of each line once the input buffer is full. Packet beats, input bubbles and output
-backpressure stall the whole pipeline. Throughput does not depend on K.
+Every line takes L' = 16 ceil(W/32) slots, and a slot takes one cycle in a
+stream without stalls. When W is a multiple of 32, L' = W/2, so the block
+accepts one image beat per cycle with no gap between lines, a 512-pixel line
+takes 256 cycles and the line period in the sustained workload is 256 cycles.
+For other widths a line takes L' cycles for its W/2 beats, and s_axis_tready is
+low for the extra cycles of each line once the input buffer is full. Packet
+beats, input bubbles and output backpressure stall the whole pipeline.
+Throughput does not depend on K. Output beat 0 of line 0 leaves 3 L' + 24 + K
+cycles after input beat 0 of line 0 is accepted (see Latency).
 
 Architecture
 ------------
@@ -518,12 +577,14 @@ slot, so the classes below hold for the registered requests. The level
 filter decodes its look-ahead fetches from its tags in the same way.
 
 Because L' is a multiple of 16, the class of a slot, its column modulo 16 in
-the tag of the unit that owns a macro, is the same in every line. Every
-stream of a macro uses its own classes, so no two streams ever meet in one
-slot. A stream whose words hold 8 columns uses two classes, one that holds 16
-or 32 columns uses one, and one whose words hold 4 columns uses four. A word
-is due in the slot in which its first column is used, or one slot earlier,
-so a consumer needs only one register for it.
+the tag of the unit that owns a macro, is the same in every line. In the
+slice macros and in S0 to S2 every stream uses its own classes, so no two
+streams meet in one slot. In S3 the g^1 and g^2 writes share classes, and
+their fixed write slot keeps them apart (see Memories). A stream whose words
+hold 8 columns uses two classes, one that holds 16 or 32 columns uses one, and
+one whose words hold 4 columns uses four. A word is due in the slot in which
+its first column is used, or one slot earlier, so a consumer needs only one
+register for it.
 
 Levels 1 and 2
 ~~~~~~~~~~~~~~
@@ -586,15 +647,17 @@ Slice macro A (fakeram_256x128), classes in the slice's own tag:
      - reduce 2 to 3, A and E of level-3 columns 2w and 2w+1 in bits 59:0, O in
        bits 85:60
      - read 0, 8; write 2, 10
-     - 0.125 in lines 4q + 6
+     - 0.25 in lines 4q + 6
    * - 128 to 255
      - unused
      -
      -
 
-Macro A holds 128 words (50%) and is at most 75% busy. The reduce 2 to 3
-writes its word from a write-back register, because its read and write
-classes lie four slots apart.
+Macro A holds 128 words (50%) and is at most 87.5% busy, in lines 4q + 6,
+where the reduce 2 to 3 adds 0.25 to the 0.625 of the level-0 reduce. The
+reduce 2 to 3 reads a word in class 0 or 8 and writes it ten slots later, in
+class 10 or 2, which is two slots after the read of the next word. The
+finished word therefore waits in a write-back register for its write slot.
 
 Slice macro B (fakeram_256x128):
 
@@ -626,11 +689,13 @@ Slice macro B (fakeram_256x128):
      - read 2, 10; write 4, 12
      - 0.25 in lines 4q + 6
 
-Macro B holds all 256 words and is at most 60% busy. The level-0 expand
-reads G(D_k)^1 row p during lines 2p + 3 and 2p + 4, and the ring keeps a row
-until line 2r + 10, after LD^1 has read it. The G(D_k)^2 ring keeps row q
-until LD^2 row q in line 4q + 20, the G(D_k)^3 ring keeps row s until LD^2
-row 2s + 1 in line 8s + 24.
+Macro B holds all 256 words and is at most 65.6% busy, in lines 8s + 14. In
+these lines the G(D_k)^1 write and the expand read take 0.125 each, the
+G(D_k)^2 and G(D_k)^3 writes 0.0625 and 0.03, and the reduce 1 to 2 0.25 for
+A and E and 0.0625 for the O read. The level-0 expand reads G(D_k)^1 row p
+during lines 2p + 3 and 2p + 4, and the ring keeps a row until line 2r + 10,
+after LD^1 has read it. The G(D_k)^2 ring keeps row q until LD^2 row q in line
+4q + 20, the G(D_k)^3 ring keeps row s until LD^2 row 2s + 1 in line 8s + 24.
 
 Input macros S0, S1 and S2 (fakeram_256x64), classes in the reference tag:
 
@@ -693,7 +758,8 @@ Level filter macro S3 (fakeram_256x64), classes in the level tag:
      - read 0.50, write 0.25
    * - 128 to 191
      - g^2 rows, 2-row ring, row p at 128 + 32 (p mod 2), 4 values a word
-     - upper row read 2, 10; lower row read 6, 14; write 5, 13
+     - upper row read 2, 10; lower row read 6, 14; write 5, 13, and 1 or 9
+       for the last word of a row when W is 8 mod 16
      - write 0.125, read 0.25
    * - 192 to 255
      - unused
@@ -704,6 +770,17 @@ S3 holds 192 words (75%) and is at most 75% busy (odd level lines). A g^1 row
 q is written in level line 2q + 9 and read for the collapse in lines 2q + 10
 to 2q + 12, and a g^2 row p is written in line 4p + 20 and read up to line
 4p + 27, so two rows of each are enough.
+
+The level filter requests the write of a g^1 or g^2 word in the slot whose
+level tag lies 14 slots after the level tag (m, c) of the word's last column.
+This is slot (m, c + 14), or (m + 1, c + 14 - L') when c + 14 >= L', and 6
+slots after slice_laplacian holds column c. Each level tag belongs to one
+slot, so two writes never meet, and the writes fall in classes 1, 5, 9 and 13,
+which no read uses. At W = 512, for example, the last word of g^2 row P
+(level-2 columns 124 to 127, last column 255 of line 4P + 20) is written in
+slot (4P + 21, 13), and word 0 of g^1 row 2P + 6 (last column 3 of line
+4P + 21) in slot (4P + 21, 17). A g^1 word is first read, as the lower row of
+the feed, L' - 13 slots after its write (19 slots at W = 64).
 
 Level filter interface
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -776,14 +853,13 @@ holds LD_k^1(Q, c). For m = 4P + 20 <= H - 4, pyramid_ghat is the byte of
 so each level-2 value is given in two slots. In other slots both are
 undefined.
 
-For a feed tag (m, c) with c < L and m >= 11, let p = (m - 11) >> 1. Eight
+For a feed tag (m, c) with c < W/2 and m >= 11, let p = (m - 11) >> 1. Eight
 slots later coarse_upper must hold g^1(p, c), and when m - 11 is odd
 coarse_lower must hold g^1(p + 1, c). The collapse ignores both ports for
 m < 11 and coarse_lower when m - 11 is even. Rows of g^2 above the top of the
-frame are zero in the level filter. The g^1 column that belongs to the
-slice_laplacian values of a slot must be written to S3 within 12 slots of
-that slot, and a g^2 column within 16, which leaves at least 8 slots of
-margin at W = 64.
+frame are zero in the level filter. Every word of g^1 and g^2 is written to
+S3 in the slot that Memories gives, 14 slots after the level tag of its last
+column.
 
 The level filter selects the two streams k* and k* + 1 that the weight of ĝ
 picks, in ceil(K/4) groups of up to four streams, each group with its own
@@ -807,11 +883,19 @@ it reads in the same way.
 Latency
 ~~~~~~~
 
-Output beat 0 of line 0 leaves the block 3 W/2 + 24 + K cycles after input
+Output beat 0 of line 0 leaves the block 3 L' + 24 + K cycles after input
 beat 0 of line 0 is accepted, when the stream has no bubbles and no
-backpressure (measured at K = 8 for W = 64 and W = 512). In a sustained
-stream the input buffer adds up to three cycles. The last beat of a frame
-leaves within the drain, 32 + K slots after the last flush slot.
+backpressure, with L' = 16 ceil(W/32) the slots of a line. When W is a
+multiple of 32 this is 3 W/2 + 24 + K. For other widths it is longer, because
+the three lines of look-ahead include their padding slots (at K = 6 and
+W = 72, 174 cycles against 3 W/2 + 24 + K = 138). In a sustained stream the
+input buffer adds up to three cycles. The last beat of a frame leaves within
+the drain, 32 + K slots after the last flush slot.
+
+The testbench times every frame of its runs without bubbles and backpressure
+and fails on any difference from 3 L' + 24 + K. At K = 6 the runs
+``+test=workload``, ``+test=identity`` and ``+test=frames`` measure 798 cycles
+for W = 512, 222 for W = 128 and 174 for W = 72.
 
 Clocks and modes
 ----------------

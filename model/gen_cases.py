@@ -135,6 +135,16 @@ def luma_for_log(log):
     return (256 + (log & 255)) << ((log >> 8) - 8)
 
 
+def step_edge(stops, width=64, height=128, row=64):
+    # l = 1024 above the step and 1024 + 256 stops from the step on, exact powers of two
+    luma = np.full((height, width), 1 << 4, dtype=np.int64)
+    luma[row:] = 1 << (4 + stops)
+    return luma
+
+
+STEPS = (8, 2)
+
+
 # Cases
 
 
@@ -162,8 +172,32 @@ def case_ramps(count):
     events = packet(r, count)
     events += flatten(frame_lines(luma_for_log(vertical)))
     events += flatten(frame_lines(luma_for_log(horizontal)))
+
+    # add horizontal step edges with the reset level values
+    events += packet(settings(count, 64, 128, half_curve()), count)
+    for stops in STEPS:
+        events += flatten(frame_lines(step_edge(stops)))
     return events, "f(d)=d/2 with even level values on a vertical and a horizontal ramp of " \
-        "exact log values, zero gain away from the frame edges"
+        "exact log values, zero gain away from the frame edges; then f(d)=d/2 with the reset " \
+        "level values on an 8-stop and a 2-stop step at row 64 of a 64x128 frame"
+
+
+def report_ramps(count):
+    r = settings(count, 64, 128, half_curve())
+    for stops in STEPS:
+        gain, centred = model.lag_difference(step_edge(stops), r)
+        gain, centred = gain[:, 0], centred[:, 0]
+        difference = np.abs(gain - centred)
+        row = int(np.argmax(difference))
+        rows = np.flatnonzero(difference)
+        print(f"    {stops}-stop step at row 64: largest difference from a centred collapse "
+              f"{difference[row]} ({difference[row] / 256:.2f} stop) at row {row}, gain "
+              f"{gain[row]} against {centred[row]}; rows {rows[0]} to {rows[-1]} differ")
+        for name, values in (("gain", gain), ("centred gain", centred)):
+            nonzero = np.flatnonzero(values)
+            peak = int(np.argmax(np.abs(values)))
+            print(f"        {name} non-zero on rows {nonzero[0]} to {nonzero[-1]}, "
+                  f"largest {values[peak]} at row {peak}")
 
 
 def case_random(count):
@@ -192,13 +226,18 @@ def case_frames(count):
         (identity_curve(), None),
         (identity_curve(), random_levels(rng, count, 1024, 3072)),
         (strong_curve(), random_levels(rng, count)),
+        (strong_curve(), random_levels(rng, count)),
     ]
+
+    # The last frame has W = 72, so its lines have padding slots and level 3
+    # has 9 rows and 9 columns.
+    sizes = [(128, 64)] * 4 + [(72, 72)]
     events = []
-    for index, (curve, level) in enumerate(tables):
-        events += packet(settings(count, 128, 64, curve, level), count)
-        events += flatten(frame_lines(natural(128, 64, 600 + index)))
+    for index, ((curve, level), (width, height)) in enumerate(zip(tables, sizes)):
+        events += packet(settings(count, width, height, curve, level), count)
+        events += flatten(frame_lines(natural(width, height, 600 + index)))
     return events, "back-to-back frames: strong curve, two identity frames with different " \
-        "level values, strong curve; the stream ends after the last line"
+        "level values, strong curve, strong curve at W=72 H=72; the stream ends after the last line"
 
 
 def case_stalls(count):
@@ -360,6 +399,10 @@ CASES = {
     "heights": case_heights,
 }
 
+REPORTS = {
+    "ramps": report_ramps,
+}
+
 
 # Output
 
@@ -421,6 +464,8 @@ def main():
     for name, build in CASES.items():
         events, description = build(count)
         total += write_case(out / name, name, count, events, description)
+        if name in REPORTS:
+            REPORTS[name](count)
     print(f"{total} input beats for K={count}")
 
     # repeat the workload at the largest K

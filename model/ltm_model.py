@@ -149,15 +149,28 @@ def collapse(corrections):
     return saturate(corrections[0] + lagged(g1, 2 * LAG_1), 12)
 
 
-def frame_gain(luma, registers):
+def centred_collapse(corrections):
+    # Reference only: the block never computes this, it serves to measure the lags
+    g1 = saturate(corrections[1] + expand(corrections[2]), 14)
+    return saturate(corrections[0] + expand(g1), 12)
+
+
+def frame_corrections(luma, registers):
     log = log_conversion(luma)
     level = np.asarray(registers.level, dtype=np.int64)
     inverse = np.asarray(registers.inverse, dtype=np.int64)
     laplacian = laplacians(differences(log, registers))
     guide = input_pyramid(log)
-    corrections = [correction(weights(guide[j], level, inverse), laplacian[j])
-                   for j in range(3)]
-    return collapse(corrections)
+    return [correction(weights(guide[j], level, inverse), laplacian[j]) for j in range(3)]
+
+
+def frame_gain(luma, registers):
+    return collapse(frame_corrections(luma, registers))
+
+
+def lag_difference(luma, registers):
+    corrections = frame_corrections(luma, registers)
+    return collapse(corrections), centred_collapse(corrections)
 
 
 # Configuration

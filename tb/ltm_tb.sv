@@ -74,6 +74,11 @@ module ltm_tb;
   bit reset_drawn = 1'b0;
   real period_ns = 1.0;
   longint widest_line = 0;
+  int case_levels = 0;
+  int case_resets = -1;
+  int case_frames = -1;
+  int case_frame_starts = -1;
+  int frame_widths [$];
   bit started = 1'b0;
 
   logic [39:0] stimulus [STIMULUS_DEPTH];
@@ -125,6 +130,12 @@ module ltm_tb;
   longint line_reference = 0;
   longint line_cycles = 0;
   int lines_measured = 0;
+
+  bit latency_checked = 1'b0;
+  longint frame_start_cycles [$];
+  int latencies_measured = 0;
+  int latency_widths [$];
+  longint latency_cycles [$];
 
   // failure report
   task automatic fail(input string message);
@@ -178,6 +189,14 @@ module ltm_tb;
       value = line.substr(split + 1, line.len() - 1);
       if (key == "description")
         case_description = value;
+      if (key == "K")
+        case_levels = value.atoi();
+      if (key == "resets")
+        case_resets = value.atoi();
+      if (key == "frames")
+        case_frames = value.atoi();
+      if (key == "frame_starts")
+        case_frame_starts = value.atoi();
 
       // take the widest of a list such as W=512,512,512
       if (key == "W") begin
@@ -186,6 +205,7 @@ module ltm_tb;
           if (i == value.len() || value.getc(i) == ",") begin
             if (width > widest_line)
               widest_line = width;
+            frame_widths.push_back(int'(width));
             width = 0;
           end else begin
             width = width * 10 + int'(value.getc(i)) - int'("0");
@@ -263,6 +283,13 @@ module ltm_tb;
     case_path = {case_root, "/", test_name};
     read_case_file();
     load_case();
+
+    // Time each frame only where every input frame gives one output frame
+    // and nothing stretches the stream.
+    latency_checked = bubble_pct == 0 && stall_pct == 0 && case_resets == 0
+                      && case_frames == case_frame_starts && case_frames == frame_widths.size();
+    if (latency_checked && (case_levels < 1 || frame_widths.size() == 0))
+      fail("case.txt gives no K or no W for the latency check");
     $display("[0] case %s: %s", test_name, case_description);
     $display("[0] seed %0d, bubble_pct %0d, stall_pct %0d, period %0.3f ns, %s",
              seed, bubble_pct, stall_pct, period_ns,
@@ -400,6 +427,8 @@ module ltm_tb;
 
     if (word[25]) begin
       frames_out++;
+      if (latency_checked)
+        check_latency();
       output_line = 0;
       output_beat = 0;
       $display("[%0d] %s: output frame %0d starts, %0d frames done, %0d beats checked, %0d beats in",
@@ -427,12 +456,39 @@ module ltm_tb;
     end
   endtask
 
+  // compare the first output beat of a frame with 3 L' + 24 + K
+  task automatic check_latency();
+    int width;
+    int slots;
+    longint latency;
+    longint formula;
+
+    if (frame_start_cycles.size() == 0 || frames_out > frame_widths.size())
+      fail($sformatf("output frame %0d has no input frame start to time it from", frames_out));
+    width = frame_widths[frames_out - 1];
+    slots = 16 * ((width + 31) / 32);
+    latency = cycle - frame_start_cycles.pop_front();
+    formula = 3 * slots + 24 + case_levels;
+    $display("[%0d] output frame %0d: first beat %0d cycles after the frame start, 3 L' + 24 + K = %0d for W = %0d, L' = %0d, K = %0d",
+             cycle, frames_out, latency, formula, width, slots, case_levels);
+    if (latency != formula)
+      fail($sformatf("latency %0d cycles differs from 3 L' + 24 + K = %0d for W = %0d", latency, formula, width));
+    latencies_measured++;
+    foreach (latency_widths[i])
+      if (latency_widths[i] == width)
+        return;
+    latency_widths.push_back(width);
+    latency_cycles.push_back(latency);
+  endtask
+
   // time the first beats of consecutive lines
   task automatic measure_line();
     if (s_axis_tuser[1])
       return;
     if (s_axis_tuser[0]) begin
       frames_in++;
+      if (latency_checked)
+        frame_start_cycles.push_back(cycle);
       line_reference = cycle;
       line_reference_valid = 1'b1;
     end else if (line_boundary && line_reference_valid) begin
@@ -600,6 +656,12 @@ module ltm_tb;
     if (reset_drawn)
       $display("[%0d] resets of 1, 2 and 8 cycles, the first reset included: %0d, %0d and %0d",
                cycle, resets_of_length[0], resets_of_length[1], resets_of_length[2]);
+    if (latency_checked) begin
+      if (latencies_measured != frame_widths.size())
+        fail($sformatf("%0d of %0d frames were timed", latencies_measured, frame_widths.size()));
+      foreach (latency_widths[i])
+        $display("FIGURE latency_cycles_w%0d %0d", latency_widths[i], latency_cycles[i]);
+    end
     if (test_name == "workload") begin
       if (lines_measured == 0)
         fail("no pair of consecutive lines was timed");

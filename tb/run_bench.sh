@@ -4,14 +4,27 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=build/tb
+jobs=4
 runs_file=tb/bench_runs.txt
 selftest=0
-for argument in "$@"; do
-  case "$argument" in
+usage="usage: tb/run_bench.sh [--selftest] [--build DIR] [--jobs N]"
+while [ $# -gt 0 ]; do
+  case "$1" in
     --selftest) selftest=1 ;;
-    *) echo "usage: tb/run_bench.sh [--selftest]"; exit 2 ;;
+    --build|--jobs)
+      if [ $# -lt 2 ] || [ -z "$2" ]; then
+        echo "$usage"
+        exit 2
+      fi
+      if [ "$1" = --build ]; then build=$2; else jobs=$2; fi
+      shift ;;
+    *) echo "$usage"; exit 2 ;;
   esac
+  shift
 done
+case "$jobs" in
+  ''|*[!0-9]*|0) echo "$usage"; exit 2 ;;
+esac
 
 passed=0
 failed=0
@@ -75,7 +88,7 @@ seconds_since() {
 mkdir -p "$build/logs"
 echo "building the bench in $build/obj"
 start=$(date +%s%N)
-if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal \
+if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal \
     --top-module ltm_tb -Mdir "$build/obj" \
     "${sources[@]}" $models tb/ltm_tb.sv > "$build/logs/build.log" 2>&1; then
   grep -m 20 '%Error' "$build/logs/build.log"
