@@ -148,6 +148,7 @@ LATE_WITHDRAWN = $(LATE_KIT)/withdrawn_cells.txt
 $(LATE_KIT)/late_kit.sum: FORCE
 	$(call stamp,$(KIT_LIBS) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(CELL_LEFS) flow/late_kit.py,)
 $(LATE_WITHDRAWN): $(LATE_KIT)/late_kit.sum
+	@python3 tests/cases/late_kit_bad.py
 	@python3 flow/late_kit.py --libs $(KIT_LIBS) --rc $(PLATFORM_DIR)/setRC.tcl --rules $(PLATFORM_DIR)/rcx_patterns.rules \
 	    --lefs $(CELL_LEFS) --out $(LATE_KIT) > $(LATE_KIT)/late_kit.log 2>&1 || { tail -20 $(LATE_KIT)/late_kit.log; exit 1; }
 	@grep -v "cells withdrawn$$" $(LATE_KIT)/late_kit.log
@@ -330,7 +331,7 @@ xprop: $(XPROP_NETLIST)
 # Continuous integration
 # Mutants joined once the bench passed
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = ci-signoff ci-flow equiv early check-floorplan
+CI_STEPS = ci-signoff ci-flow equiv early check-floorplan late-kit
 ci-signoff:
 	$(call signoff_run,build/signoff/ci-bench,--only $(CI_SIGNOFF_CHECKS),SIGNOFF PARTIAL)
 ci-flow: $(PLACE_REPORTS) check-design

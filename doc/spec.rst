@@ -995,3 +995,49 @@ never with changes to the design. From the freeze on, a change to rtl/ needs
 a reason from a sign-off or layout report, a review finding or a failing
 test, and its commit message must name that reason. You can list every
 change since the freeze with ``git log 81acd11.. -- rtl/``.
+
+Late kit release
+----------------
+
+After sign-off on the installed kit, a late release of the kit applies. The
+frozen database is not rebuilt for it. An ECO on a copy of the routed frozen
+layout takes the release in, and the frozen database stays as ``make``
+builds it.
+
+The release is derived from the installed kit at build time by
+flow/late_kit.py, into build/late-kit. It changes two things:
+
+- It withdraws every cell below 1x drive and every and-or or or-and cell
+  with a group of three inputs. The drive is read from the cell name after
+  the last ``x``: ``xp33`` is 0.33, ``x1p5`` is 1.5, and a trailing letter
+  such as ``f`` or ``DC`` is ignored. A cell whose name has no drive (fill
+  without a size, tap) keeps its place. An and-or cell is one of the
+  families AO, OA, AOI and OAI, and its digits give the group sizes, so
+  AO32, AOI331 and OA33 are withdrawn and AO22 is not. The rule withdraws 81
+  cells in each of the three threshold flavours used, 243 in all, among them
+  FILLERxp5. It is the same list that the frozen flow already bars, so the
+  frozen netlist holds no withdrawn cell.
+- It raises the wire capacitance per unit length by 12% on M1 to M3 and by
+  6% on M4 to M7. The layer RC for estimates (set_layer_rc) and the coupling
+  and fringe columns of the extraction rules are both raised. Resistance is
+  unchanged.
+
+The ECO times the layout at both corners with the late Liberty files and
+the late extraction rules, replaces any withdrawn cell by the weakest member
+of its family and threshold that stays, repairs slew and capacitance, hold
+and then setup, moves no cell that it does not need to, and routes the
+touched nets again. Hold is aimed 10 ps past the edge at the fast corner on
+the flow's extraction. The sign-off command read the frozen layout's hold
+about 3 ps below the flow's figure, and flat timing at the chip's top reads
+a block's hold 4 to 6 ps lower again, so a margin of 2.4 ps (the frozen
+layout's hold at FF) is too thin to hand over.
+
+The outline, pins, macro placement and power grid of the ECO layout must be
+equal to the frozen layout's, and at most 5% of its instances may change.
+An instance counts as changed when it is added, removed, resized (another
+master under the same name) or moved (another place or orientation), and
+fill, decap and tap cells count like every other cell. The count without
+these physical cells is reported beside it. flow/check_eco.py makes both
+counts and compares macros, power-grid shapes, pins and outline with the
+frozen DEF, and the sign-off command's frozen check compares logic, pins,
+pin order, outline and the grid's layers V7 to M9.
