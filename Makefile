@@ -188,8 +188,8 @@ eco-gds: $(ECO)/eco.gds
 # Pictures of the layout for the documents
 runs/layout.png: $(FLOW)/6_final.gds $(FLOW)/6_final.def flow/picture.py
 	@mkdir -p $(@D)
-	python3 flow/picture.py --gds $< --def $(FLOW)/6_final.def --macro-lef $(MACRO_LEFS) --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
-	    --out runs/layout.png:1600 runs/layout_small.png:600
+	python3 flow/picture.py --gds $< --def $(FLOW)/6_final.def --macro-lef $(MACRO_LEFS) \
+	    --out runs/layout.png:1600 runs/layout_small.png:600 --clock-out runs/clock_tree.png:1600
 picture: runs/layout.png
 layout: gds picture
 

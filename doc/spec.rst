@@ -973,14 +973,110 @@ restaged for the clock, synthesis gives:
      - 177,835
      - 43,549
 
-Each remap level therefore adds about 16,000 cells and two macros, and the
-rest of the block is about 17,000 cells. The plan's figure of 3,500 cells per
-level assumed that a slice holds only the level-0 work. Here each slice also
-reduces its stream into levels 1 to 3 and forms its level-1 and level-2
-Laplacians, recomputes r_k instead of storing it, and keeps about 1,600 cells
-of SRAM interface, capture and holding registers and about 1,400 flops of word
-registers beside its macros. REMAP_LEVELS is 6, the accepted value nearest to
-the planned 50,000 cells.
+These three counts come from the run synth-restaged. Each remap level adds
+about 16,000 cells and two macros in that series. The frozen RTL synthesizes
+to 107,538 cells and 27,971 registers (eco-k6).
+
+The table splits the synthesized netlist of the frozen layout (eco-k6) by
+unit, as flow/unit_sizes.py counts it. Registers, clock gates and macros keep
+their unit's path in the instance name, so their counts are exact. Synthesis
+numbers the other cells (78,946 of 107,538), and each is counted with the one
+unit whose registers, clock gates or macros it feeds, or else with the one
+unit that feeds it. The 1,061 cells that fit neither rule have a row of their
+own, and the split of logic between neighbouring units is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Cells
+     - Registers
+     - Cells per copy
+     - Registers per copy
+   * - Input
+     - 1
+     - 1,257
+     - 290
+     - 1,257
+     - 290
+   * - Configuration
+     - 1
+     - 2,336
+     - 1,068
+     - 2,336
+     - 1,068
+   * - Sequencer
+     - 1
+     - 1,590
+     - 270
+     - 1,590
+     - 270
+   * - Input pyramid
+     - 1
+     - 5,958
+     - 1,403
+     - 5,958
+     - 1,403
+   * - Remap slices
+     - 6
+     - 73,925
+     - 17,828
+     - 12,321
+     - 2,971
+   * - Level filter
+     - 1
+     - 4,528
+     - 1,262
+     - 4,528
+     - 1,262
+   * - Collapse
+     - 1
+     - 1,888
+     - 426
+     - 1,888
+     - 426
+   * - SRAM wrappers, slices
+     - 12
+     - 12,757
+     - 4,608
+     - 1,063
+     - 384
+   * - SRAM wrappers, S0 to S3
+     - 4
+     - 2,222
+     - 816
+     - 556
+     - 204
+   * - SRAM macros
+     - 16
+     - 16
+     - 0
+     - 1
+     - 0
+   * - Logic between units
+     - 1
+     - 1,061
+     - 0
+     - 1,061
+     - 0
+   * - Total
+     -
+     - 107,538
+     - 27,971
+     -
+     -
+
+A slice holds four remap evaluators, the reduces into levels 1 to 3, the
+level-0 expand and Laplacian, the level-1 and level-2 Laplacians and one stage
+of the level-0 sum. Of its 2,971 registers, 1,236 are in its 13 word
+registers, 620 in the remap evaluators, up to 70 in the deskew, and about
+1,090 in its own pipeline. A remap level is therefore one slice and its two
+SRAM wrappers, 14,447 cells with 3,739 registers, plus two macros. That is
+about four times the plan's 3,500 cells, which counted the level-0 work alone.
+The slope of about 16,000 cells per level comes from the synth-restaged
+series, not from this netlist. REMAP_LEVELS is 6, the accepted value nearest
+to the planned 50,000 cells.
 
 RTL freeze
 ----------
