@@ -8,6 +8,7 @@ RTL_LIST ?= $(if $(wildcard rtl/files.f),rtl/files.f,$(FLOW)/design_files.f)
 
 include flow/config
 include tools/tools.mk
+include flow/tables.mk
 
 TOP = ltm
 SDC = constraints/ltm.sdc

@@ -1,0 +1,439 @@
+Integrating the tone mapper
+===========================
+
+The tone mapper ``ltm`` is one flat ASAP7 block of 461.430 x 155.250 um. It
+runs at 1.0 GHz with REMAP_LEVELS = 6 and holds 16 single-port SRAM macros.
+Its input stream, clocks, reset and scan inputs are on the west edge, its
+output stream and scan outputs on the east edge, and it takes its supply from
+straps on M9. The frozen layout is that of the run eco-k6, and the whole
+sign-off run full3-k6 gave it SIGNOFF PASS. Every figure below names the run
+that made it, as the document "Runs" records it. A late kit release will add a
+second database, made by an ECO on the frozen one.
+
+The pins, with their layer and position, are listed in "Pins of the frozen
+layout", and the macros, with their clock leads and power, in "SRAM macros of
+the frozen layout". Both are generated from the routed layout by ``make
+tables``.
+
+What the block needs
+--------------------
+
+Clocks
+~~~~~~
+
+``clk`` drives every register and macro in functional mode. ``scan_clk``
+reaches the same tree through the clock mux u_clock_mux while test_mode is
+high. Both enter on the west edge on M4. The trunk is buffered from the pin to
+the middle of the registers, so the block's registers see the clock well after
+the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival at the 799 port registers (ps)
+     - Furthest port register from the mean (ps)
+   * - SS
+     - 646.3
+     - 17.0
+   * - TT
+     - 484.8
+     - 15.6
+   * - FF
+     - 396.0
+     - 20.1
+
+These are the sign-off figures of full3-k6 for clk. scan_clk arrives 1 to
+2 ps earlier at every corner. The flow's own skew report on eco-k6 gives a
+spread of 69.0 ps at SS and 44.3 ps at FF over all sinks, and macro clock pins
+15.4 to 20.8 ps ahead of their interface registers at FF.
+
+The port budgets count from the clock edge at the block's registers, not at
+the clk pin. Balance your tree so that the registers that drive and take the
+streams see clk at the block's mean arrival above.
+
+Test mode
+~~~~~~~~~
+
+The block is timed in two modes only, with test_mode and scan_en held
+constant in each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clock
+     - Use
+   * - func
+     - 0
+     - 0
+     - clk, 1.0 GHz
+     - normal operation
+   * - shift
+     - 1
+     - 1
+     - scan_clk, 100 MHz
+     - scan shift
+
+Change test_mode only while clk and scan_clk are both stopped low, because
+the clock mux is a plain AND-OR of the two clocks and a change with a clock
+high can clip a pulse. In test mode the SRAM wrappers hold ce_in low, so the
+macros keep their contents and the scan test does not reach them. Assert
+rst_n after you leave test mode, because the shift leaves every register with
+scan data.
+
+Reset
+~~~~~
+
+rst_n is synchronous and active low, and one cycle of clk is enough. clk must
+run while it is asserted. The block registers it at the west edge, so its
+units see it two edges after the port, and s_axis_tready and m_axis_tvalid go
+low from the first edge at which rst_n is low. Both stay low for 4 cycles
+after rst_n rises. rst_n has the same budget as the stream inputs. The SRAM
+contents are not cleared, and the block never reads a word that the current
+frame has not written. The interface description ("Tone mapper interface",
+section Reset) gives the behaviour at the ports.
+
+Supply
+~~~~~~
+
+VDD and VSS are area pins on M9, each made of 23 straps 1.600 um wide that
+run north-south from y = 1.071 um to y = 154.179 um. The straps repeat every
+20 um, VSS at x = 6.08 + 20 k um and VDD at x = 9.28 + 20 k um for k = 0 to
+22, measured from the block's lower left corner. Inside the block they feed
+an M8 mesh of the same width and pitch, thin M5 straps every 5.4 um and the
+M1 and M2 rails. The macros' M4 supply pins connect to the M5 straps.
+
+Connect your grid to every one of the 46 straps. You can continue your own
+M9 straps over them at the same x, or cross the block with straps on the Pad
+layer and drop V9 cuts onto each strap. The block draws nothing on the Pad
+layer. The sign-off drop analysis held every strap at the ideal supply along
+its whole length, so whatever your grid drops on the way to the straps adds
+to the block's own figures.
+
+Ports and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Mode func
+     - Mode shift
+   * - clk
+     - west
+     - clock, 1000 ps
+     - input, 0 to 2000 ps
+   * - scan_clk
+     - west
+     - input, 0 to 400 ps
+     - clock, 10,000 ps
+   * - rst_n, s_axis_tdata[31:0], s_axis_tvalid, s_axis_tlast,
+       s_axis_tuser[1:0], scan_in[7:0]
+     - west
+     - input, 0 to 400 ps
+     - input, 0 to 2000 ps
+   * - m_axis_tready
+     - east
+     - input, 0 to 400 ps
+     - input, 0 to 2000 ps
+   * - s_axis_tready
+     - west
+     - output, 0 to 450 ps
+     - output, 0 to 2000 ps
+   * - m_axis_tdata[23:0], m_axis_tvalid, m_axis_tlast, m_axis_tuser,
+       scan_out[7:0]
+     - east
+     - output, 0 to 450 ps
+     - output, 0 to 2000 ps
+   * - test_mode, scan_en
+     - west
+     - held at 0, not timed
+     - held at 1, not timed
+   * - VDD, VSS
+     - M9 area pins
+     -
+     -
+
+An input budget is the external delay before the port, from the clock edge at
+the block's registers, and an output budget is the external delay after the
+port. A minimum of 0 means that the block meets hold with no external
+delay. In either mode the clock port of the other mode is budgeted as an
+input, because it only reaches the deselected side of the clock mux. The
+budgets come from the specification's limits and are set in the block's
+constraints with these conditions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - clock uncertainty
+     - 30 ps setup, 8 ps hold, both clocks
+   * - on-chip variation
+     - 5% on cells and nets, 10% on the SRAM macros
+   * - input driver
+     - BUFx2_ASAP7_75t_R
+   * - output load
+     - 10 fF
+   * - output transition
+     - at most 320 ps
+
+In full3-k6 no port meets logic without a buffer between. The sign-off
+slack at the ports in that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slack
+     - Worst path
+   * - input setup, func, SS
+     - +52.3 ps
+     - s_axis_tdata[0] to u_config.shadow_complete
+   * - output setup, func, SS
+     - +291.1 ps
+     - to scan_out[7]
+   * - output hold, func, FF
+     - +50.0 ps
+     - to scan_out[1]
+   * - input setup, shift, SS
+     - +7.45 ns
+     - s_axis_tdata[0] to u_config.shadow_complete
+
+The input budget is therefore the tightest, with 52 ps to spare at SS.
+
+Scan chains
+-----------
+
+The flow stitches eight chains after the first global placement
+(flow/scan_stitch.tcl) and reports them in scan_chains.txt beside the layout.
+Chain i takes the i-th band of scan flops counted from the south, and runs
+west to east from scan_in[i] to scan_out[i], with a port buffer at each end.
+Both of its pins sit at the height of its band. The scan flops (SDFHx1) have
+only QN, so a chain with an odd number of flops inverts. The final netlist
+gives the exact order through the SI pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Pins
+     - Pin height (um)
+     - Flops
+     - Polarity
+   * - 0
+     - scan_in[0], scan_out[0]
+     - 10.668
+     - 3,496
+     - not inverting
+   * - 1
+     - scan_in[1], scan_out[1]
+     - 29.772
+     - 3,496
+     - not inverting
+   * - 2
+     - scan_in[2], scan_out[2]
+     - 48.924
+     - 3,497
+     - inverting
+   * - 3
+     - scan_in[3], scan_out[3]
+     - 68.076
+     - 3,496
+     - not inverting
+   * - 4
+     - scan_in[4], scan_out[4]
+     - 87.180
+     - 3,496
+     - not inverting
+   * - 5
+     - scan_in[5], scan_out[5]
+     - 106.332
+     - 3,497
+     - inverting
+   * - 6
+     - scan_in[6], scan_out[6]
+     - 125.484
+     - 3,496
+     - not inverting
+   * - 7
+     - scan_in[7], scan_out[7]
+     - 144.588
+     - 3,497
+     - inverting
+
+The scan shift simulation on the final netlist of eco-k6 (run with full2-k6)
+measured every length and polarity above from the ports, with test_mode,
+scan_en and rst_n high, clk held low and scan_clk at 100 MHz, and ended with
+SCAN PASS.
+
+Outline and neighbours
+----------------------
+
+The die is 461.430 x 155.250 um (71,637 um2), with the core 1.080 um inside
+it on every side. The twelve slice macros (fakeram_256x128) stand in one row
+along the north edge, from x = 100.386 to 361.026 um and from y = 70.128 to
+154.128 um. The line stores S0 to S2 (fakeram_256x64) sit at the west end of
+the south edge and S3 at its centre, all from y = 1.104 to 43.104 um. The
+macros block M1 to M4. Signals are routed on M2 to M7, and the grid uses M1,
+M2, M5, M8 and M9, so treat the whole outline as blocked from M1 to M9. No
+pin is on the north or south edge.
+
+A neighbour to the north or south must keep clear of the block's shapes near
+the common edge. Measured in the routed DEF of eco-k6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shapes
+     - Nearest to the south edge (um)
+     - Nearest to the north edge (um)
+   * - signal wires, M2 to M7 (centre lines)
+     - 0.108
+     - 0.054
+   * - M5 grid straps
+     - 1.057
+     - 1.057
+   * - M9 supply straps
+     - 1.071
+     - 1.071
+   * - rails on M1 and M2, cell rows
+     - 1.080
+     - 1.080
+   * - macros
+     - 1.104
+     - 1.122
+   * - M6 to M8 grid
+     - 5.819
+     - 5.709
+
+The router used the margin outside the core, so signal wires run up to the
+die edge. If you abut a neighbour, the spacing rules of M2 to M7 apply
+across the common edge to these wires. Either keep the neighbour's shapes on
+those layers back from the edge by the layer's minimum spacing, or leave that
+gap between the outlines. The sign-off DRC ran on
+the block alone, so an abutment has not been checked. The specification
+("Local Laplacian tone mapper", section Floorplan) gives the reasons for the
+macro rows. The flow's GDS holds the SRAM macros as empty cells, because the
+kit has no layout for them.
+
+Power and IR drop
+-----------------
+
+The sign-off run full3-k6 computed power at TT on the bench run
+test=workload in mode func, with activity from a simulation without cell
+delays, and the static drop at 0.7 V. Figures marked as estimates rest on the
+typical-only SRAM models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - total power (estimate)
+     - 172.2 mW, about 246 mA from VDD
+   * - macros (estimate)
+     - 104.1 mW, of which 58.0 mW is the specification's full-load adder
+   * - clock network
+     - 23.9 mW
+   * - registers
+     - 26.4 mW
+   * - combinational cells
+     - 17.7 mW
+   * - energy of the workload (estimate)
+     - 9,237 nJ in 53.65 us
+   * - static drop on VDD (estimate)
+     - 13.3 mV, 1.90% (limit 3%), at rebuffer8325 (118.422, 96.39)
+   * - static drop on VSS (estimate)
+     - 14.6 mV, 2.09% (limit 3%), at clkbuf_7_6_0__029775_ (125.334, 93.96)
+
+Leakage is 2.4 mW of the total, 2.1 mW of it in the macros. The macro power
+that sign-off counts is each macro's Liberty power plus the full-load power
+that the specification's limits give for its type (4.0 mW for fakeram_256x128,
+2.5 mW for fakeram_256x64). "SRAM macros of the frozen layout" gives each
+macro's figure, and its script fails unless they add up to the run's macro
+power.
+
+What rests on the SRAM models
+-----------------------------
+
+The kit's SRAM macros have one typical Liberty view, which every corner uses.
+The constraints widen the derate on the macros to 10% for that reason. These
+figures are therefore estimates:
+
+- Every path into or out of a macro at SS and FF. The worst hold path of
+  the block is one of them, +2.4 ps at FF from u_sram_s3.data_held[9] to the
+  S3 macro's wd_in[9] (full3-k6).
+- The macros' minimum period, which leaves 843 ps of slack at 1.0 GHz
+  (full3-k6).
+- The macro clock leads, which were set for the 50 ps of hold that the macro
+  views ask on every input.
+- The macro power, the total power and both drop figures above.
+
+Late kit release
+----------------
+
+The late kit release withdraws every cell below 1x drive and the AO, OA, AOI
+and OAI cells with a three-input group, and raises the wire capacitance. Its
+views will be in build/late-kit/: Liberty files under the kit's names with the
+withdrawn cells removed (lib/), layer RC with raised capacitance (setRC.tcl)
+and extraction rules with raised capacitance (rcx_patterns.rules). The frozen
+layout already holds no withdrawn cell and no one-site gap (eco-k6), so the
+raised capacitance is what can move its figures.
+
+The ECO database is build/eco/eco.odb, with eco.def, eco.gds and the netlist
+eco.v beside it. ``make tables-eco`` writes its tables as "Pins of the
+late-kit ECO layout" and "SRAM macros of the late-kit ECO layout". Give it the
+power report of a sign-off run on eco.def (TABLE_ECO_POWER) and the names of
+both runs (TABLE_ECO_LAYOUT_RUN, TABLE_ECO_POWER_RUN). Compare them with the
+frozen tables to see whether a pin or a macro moved.
+
+.. admonition:: Placeholder for the ECO figures
+
+   This paragraph will give the figures of the ECO database and the run that
+   made them.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both databases: GDS, LEF, Liberty at SS
+and FF, the netlist with and without power pins, and SPEF and SDC for each
+mode. The views of the frozen layout go to build/handoff/frozen/ and those of
+the ECO to build/handoff/eco/.
+
+Collapse near horizontal edges
+------------------------------
+
+The block adds its level-1 and level-2 corrections 8 and 24 lines late,
+which saves about 200 kbit of line memory against a centred collapse. Near a
+strong horizontal edge the gain therefore differs from an exact local
+Laplacian filter for about 40 lines below the edge. On an 8-stop step at row
+64 (K = 6, reset level values, f(d) = d/2) the largest difference is 407, or
+1.59 stops, at row 70, where the block gives +266 and a centred collapse -141.
+The rows that differ run from 49 to 103. A 2-stop step still differs by up to
+102 (0.40 stop) at the same row. The bench run ramps holds both steps, and the
+case generator in model/ prints these figures. On a vertical edge the gain
+also differs from a centred collapse, but only in the first 24 lines of a
+frame, where the late rows are still zero (up to 335, about 1.3 stops).
+Treat this as a property of the block when you tune the curves downstream.
+
+What is open
+------------
+
+- The figures of the ECO database are not in this guide yet.
+- The sign-off DRC covered 151 of the die's 752 windows, as the sign-off
+  command draws them, and the other windows were not checked. It did not
+  judge 70,552 markers in 12 rules that stock blocks break too.
+- The kit has no LVS deck and no antenna rules. Sign-off traced the GDS metal
+  to the cells' pins, extracted no devices, ran no antenna check, and took the
+  SRAM macros as black boxes with their LEF pins.
+- The drop analysis is static with ideal supplies at the M9 straps. No
+  dynamic drop and no electromigration limit was judged, and the power leaves
+  out glitches.
+- The constraints have no capture mode, no fault coverage was computed, and
+  the scan test does not cover the SRAM macros.
+- Four mutants survive the bench, undecided by the mutant check's proof step.
