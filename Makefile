@@ -8,7 +8,6 @@ RTL_LIST ?= $(if $(wildcard rtl/files.f),rtl/files.f,$(FLOW)/design_files.f)
 
 include flow/config
 include tools/tools.mk
-include flow/tables.mk
 
 TOP = ltm
 SDC = constraints/ltm.sdc
@@ -23,6 +22,9 @@ RTL_FILES = $(foreach file,$(rtl_entries),$(if $(wildcard $(file)),$(file),$(dir
 .EXPORT_ALL_VARIABLES:
 unexport stamp stage cell_libs rtl_entries
 .SECONDARY:
+
+include flow/tables.mk
+include flow/handoff.mk
 
 .PHONY: synth floorplan place cts grt route flow gds picture layout check-design check-floorplan check-final skew \
     equiv check-equiv-bad early ci ci-signoff ci-flow signoff clean FORCE
@@ -247,9 +249,9 @@ define signoff_config
 endef
 OWN_CHECKS = check-final skew xprop scan-shift-frozen
 OWN_CHECKS_ECO = check-eco check-final-eco skew-eco scan-shift-eco
-signoff-frozen: $(FLOW)/6_final.gds
+signoff-frozen: $(FLOW)/6_final.gds handoff-frozen
 	$(call signoff_config,ltm,$(OWN_CHECKS))
-signoff-eco: $(ECO)/eco.gds $(ECO)/eco.v $(FLOW)/6_final.def
+signoff-eco: $(ECO)/eco.gds $(ECO)/eco.v $(FLOW)/6_final.def handoff-eco
 	$(call signoff_config,ltm_eco,$(OWN_CHECKS_ECO))
 signoff:
 	@status=0; \

@@ -33,3 +33,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan flops after the floorplan and stitched into eight chains after global placement"
+
+# Hand-off views committed beside their generator, compared with the ones that make handoff builds
+[[rebuilt]]
+committed = "views/frozen/ltm.lef"
+built = "build/handoff/frozen/ltm.lef"
+
+[[rebuilt]]
+committed = "views/frozen/ltm_*.lib"
+built = "build/handoff/frozen/ltm_*.lib"
+
+[[rebuilt]]
+committed = "views/frozen/ltm_*.sdc"
+built = "build/handoff/frozen/ltm_*.sdc"

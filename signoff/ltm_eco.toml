@@ -67,3 +67,16 @@ reason = "the late kit release is applied by ECO on the signed-off layout"
 figure = "eco_changed_pct"
 value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
 max = 5
+
+# Hand-off views committed beside their generator, compared with the ones that make handoff builds
+[[rebuilt]]
+committed = "views/eco/ltm.lef"
+built = "build/handoff/eco/ltm.lef"
+
+[[rebuilt]]
+committed = "views/eco/ltm_*.lib"
+built = "build/handoff/eco/ltm_*.lib"
+
+[[rebuilt]]
+committed = "views/eco/ltm_*.sdc"
+built = "build/handoff/eco/ltm_*.sdc"
