@@ -62,7 +62,8 @@ keep = ["logic", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "the late kit release is applied by ECO on the signed-off layout"
 
-# At most 5% of the frozen layout's instances changed, fill, decap and tap cells included
+# At most 5% of the frozen layout's cells added, removed, resized or moved, as the frozen check counts them
+# The check leaves fill, decap and tap cells out; flow/check_eco.py counts them too and holds that count to 5% as well.
 [[goal]]
 figure = "eco_changed_pct"
 value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
