@@ -248,7 +248,7 @@ define signoff_config
 	[ $$failed -eq 0 ] && [ "$$verdict" = "SIGNOFF PASS" ]
 endef
 OWN_CHECKS = check-final skew xprop scan-shift-frozen
-OWN_CHECKS_ECO = check-eco check-final-eco skew-eco scan-shift-eco
+OWN_CHECKS_ECO = check-late-kit check-eco check-final-eco skew-eco scan-shift-eco
 signoff-frozen: $(FLOW)/6_final.gds handoff-frozen
 	$(call signoff_config,ltm,$(OWN_CHECKS))
 signoff-eco: $(ECO)/eco.gds $(ECO)/eco.v $(FLOW)/6_final.def handoff-eco
