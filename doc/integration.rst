@@ -379,7 +379,7 @@ Late kit release
 
 The late kit release withdraws every cell below 1x drive and the AO, OA, AOI
 and OAI cells with a three-input group, and raises the wire capacitance. Its
-views will be in build/late-kit/: Liberty files under the kit's names with the
+views are in build/late-kit/: Liberty files under the kit's names with the
 withdrawn cells removed (lib/), layer RC with raised capacitance (setRC.tcl)
 and extraction rules with raised capacitance (rcx_patterns.rules). The frozen
 layout already holds no withdrawn cell and no one-site gap (eco-k6), so the
@@ -392,10 +392,39 @@ power report of a sign-off run on eco.def (TABLE_ECO_POWER) and the names of
 both runs (TABLE_ECO_LAYOUT_RUN, TABLE_ECO_POWER_RUN). Compare them with the
 frozen tables to see whether a pin or a macro moved.
 
-.. admonition:: Placeholder for the ECO figures
+The ECO found no withdrawn cell to replace and no slew or capacitance
+violation at the late corners. It added 230 hold buffers, resized 145 cells
+and moved 2,184 to keep every gap an even number of sites, so 2,559 of the
+137,218 placed cells changed (1.86%), or 6,510 of 295,117 instances (2.21%)
+with fill, decap and tap cells counted. Outline, pins, macros and power grid
+are unchanged. Measured by the sign-off command at the late corners (runs
+eco-late and eco-late-before):
 
-   This paragraph will give the figures of the ECO database and the run that
-   made them.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen layout, late corners
+     - ECO layout, late corners
+   * - Setup at SS
+     - +47.3 ps
+     - +48.0 ps
+   * - Hold at FF
+     - +3.2 ps
+     - +6.7 ps
+   * - Hold at SS
+     - +7.3 ps
+     - +13.8 ps
+   * - Worst slew at SS (limit 320 ps)
+     - 300.1 ps
+     - 299.6 ps
+   * - Worst load at FF (limit 23.04 fF)
+     - 11.71 fF
+     - 11.75 fF
+
+Use the ECO database if your chip is built on the late release. Its hold at
+FF is what the hold buffers added, and the frozen layout's +3.2 ps there is
+too thin to leave for flat timing at your top level.
 
 Hand-off views
 --------------
@@ -424,7 +453,6 @@ Treat this as a property of the block when you tune the curves downstream.
 What is open
 ------------
 
-- The figures of the ECO database are not in this guide yet.
 - The sign-off DRC covered 151 of the die's 752 windows, as the sign-off
   command draws them, and the other windows were not checked. It did not
   judge 70,552 markers in 12 rules that stock blocks break too.
