@@ -3,10 +3,10 @@
 # Keep the including Makefile's default goal, wherever this file is included
 tables_goal := $(.DEFAULT_GOAL)
 
-# Frozen layout of the run eco-k6, with the power report of the whole sign-off run full3-k6
+# Frozen layout of the run eco-k6, with the power report of the whole sign-off run closure-k6
 TABLE_LAYOUT ?= frozen layout
 TABLE_LAYOUT_RUN ?= eco-k6
-TABLE_POWER_RUN ?= full3-k6
+TABLE_POWER_RUN ?= closure-k6
 TABLE_DEF ?= $(or $(FLOW),build/flow)/6_final.def
 TABLE_SKEW_FAST ?= $(or $(FLOW),build/flow)/skew_fast.log
 TABLE_SKEW_SLOW ?= $(or $(FLOW),build/flow)/skew_slow.log

@@ -187,6 +187,39 @@ detailed routing.
      - 0 judged
      - 107,522 (synthesis)
      - 22,080
+   * - `closure-k6`_
+     - 071c946
+     - 6
+     - make signoff from a clean clone, SIGNOFF PASS
+     - +52.3 (SS)
+     - 0
+     - +2.4 (FF)
+     - n/a
+     - 0 judged
+     - 107,522 (synthesis)
+     - 22,080
+   * - `eco-late-before`_
+     - cfddade
+     - 6
+     - frozen layout at the late corners, slack and electrical only
+     - +47.3 (SS)
+     - 0
+     - +3.2 (FF)
+     - n/a
+     - n/a
+     - 136,988 (placed)
+     - 22,080
+   * - `eco-late`_
+     - e08a134
+     - 6
+     - late kit ECO, sign-off checks of the layout, timing and figures
+     - +48.0 (SS)
+     - 0
+     - +6.7 (FF)
+     - n/a
+     - 0
+     - 137,218 (placed)
+     - 22,100
 
 synth-k8-first
 --------------
@@ -727,3 +760,147 @@ This run used the bench of 1f27c36, with the reset run of 6a43d5e. The
 project's own checks were not repeated, because the layout is the one they
 passed on in `full2-k6`_. The DRC ran on 151 of the die's 752 windows, as the
 command draws them; the other windows were not checked.
+
+closure-k6
+----------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 071c946 (the outline
+goal copied into the limits), with an empty build folder linked in and the lock
+folder beside it, ``SIGNOFF_JOBS=3`` and ``THREADS=8``. Every stage was built
+again from the RTL: synthesis, the flow to the routed timing ECO, whose log
+repeats that of eco-k6 line for line (four rounds, hold -0.6 to +5.2 ps on the
+flow's extraction), and the GDS. The whole sign-off run then took 147 minutes
+beside the ECO runs below::
+
+    PASS  lock, size, placement, structure, design, grid, crossings, equiv, lvs,
+          macros, electrical, parasitics, slack, corners, power, rtl, bench, ir,
+          coverage, routing, exceptions, constrained, clocks, sdc, gatesim,
+          mutants, drc, goals
+    N/A   frozen, rebuilt, antenna, levels, faults, record
+    figures: bench_line_cycles=256 synth_cells=1.0752e+05 die_area_um2=71637
+             core_area_um2=70310 cell_area_um2=22080 wire_length_um=1.1562e+06
+             power_mw=172.17 setup_slack_ns=0.052327 hold_slack_ns=0.002376
+    SIGNOFF PASS ltm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The goals check now holds the outline (die_area_um2 = 71,637 against 70,900 to
+72,400). Every figure equals full3-k6, so runs/signoff.csv did not change. The
+record check reads N/A in a run that writes the record.
+
+This run used the testbench of 071c946, before the step-edge frames and the
+latency check, and its configuration had no rebuilt views yet. The DRC ran on
+151 of the die's 752 windows, as the command draws them.
+
+eco-late-before
+---------------
+
+The frozen layout timed at the late release's corners, with the committed ECO
+configuration pointed at a copy of the frozen DEF and GDS::
+
+    signoff run signoff/ltm_eco.toml -D eco=build/eco-before --only slack,electrical
+
+This is the "before" column of `eco-late`_. Setup lost 5 ps at SS to the
+raised wire capacitance, and hold at FF came out 0.8 ps higher than on the
+kit.
+
+eco-late
+--------
+
+``make eco`` on the frozen layout of closure-k6 (flow/eco_late.tcl, settings
+of e08a134). The late kit views come from flow/late_kit.py: 243 withdrawn
+cells, 81 in each threshold flavour, the same list that the frozen flow bars,
+and ``make check-late-kit`` measured::
+
+    late kit: net _065813_, 44.89 um on M2 (97.7% of its wire): wire capacitance 8.4318 fF with the kit's rules, 9.4436 fF late, ratio 1.1200
+    late kit: net net2924, 121.87 um on M6 (97.4% of its wire): wire capacitance 20.4582 fF with the kit's rules, 21.6881 fF late, ratio 1.0601
+
+The frozen netlist held no withdrawn cell, and at the late corners it had no
+slew or capacitance violation and met setup and hold. A first version of the
+stage therefore changed nothing, and the sign-off command's frozen check
+refused the result ("frozen.start is the final layout itself"). The frozen
+layout's hold at FF, +2.4 ps on the kit and +3.2 ps at the late corners, is
+too thin to hand over, since flat timing at a chip's top reads a block's hold
+4 to 6 ps lower. The stage now aims hold 10 ps past the edge on the flow's
+extraction and must reach 8 ps. One round did it::
+
+    ECO late: 0 withdrawn cells replaced
+    ECO late: setup 28.0 ps, hold 5.6 ps, 0 slew and capacitance violations
+    [INFO RSZ-0046] Found 208 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 230 hold buffers.
+    Even gaps: 2359 cells moved, 202 resized for an even stretch, 0 without room in their stretch
+    ECO late: setup 27.4 ps, hold 8.3 ps, 0 slew and capacitance violations
+    ECO late: 6510 of 295117 frozen instances changed (2.21%), 2559 without fill, decap and tap cells
+
+Most of the moved cells are neighbours that the legalizer shifts by a site so
+that no gap is odd, because the one-site filler is withdrawn. Detailed routing
+of the 6,253 unwired nets ended with 0 violations.
+
+The sign-off command's checks of the layout, the timing and the recorded
+figures ran on the result in two partial runs (``--only
+slack,electrical,parasitics,corners,frozen,goals,placement,lock``, then
+``--only bench,size,placement,routing,power,slack,constrained,exceptions,frozen,goals --record``,
+which wrote the ltm_eco rows of runs/signoff.csv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen, kit (closure-k6)
+     - Frozen, late corners (eco-late-before)
+     - ECO, late corners (eco-late)
+   * - Setup at SS
+     - +52.3 ps
+     - +47.3 ps
+     - +48.0 ps
+   * - Hold at FF
+     - +2.4 ps
+     - +3.2 ps
+     - +6.7 ps
+   * - Hold at SS
+     - +6.1 ps
+     - +7.3 ps
+     - +13.8 ps
+   * - Worst slew at SS (limit 320 ps)
+     - 283.8 ps
+     - 300.1 ps
+     - 299.6 ps
+   * - Worst load at FF (limit 23.04 fF)
+     - 11.35 fF
+     - 11.71 fF
+     - 11.75 fF
+   * - Cells changed (frozen check)
+     - n/a
+     - 0
+     - 230 added, 145 resized, 2,184 moved: 2,559 of 137,218 (1.86%)
+   * - Instances changed with fill (flow/check_eco.py)
+     - n/a
+     - 0
+     - 6,510 of 295,117 (2.21%)
+   * - Withdrawn cells (DEF, netlist, GDS)
+     - 0
+     - 0
+     - 0
+   * - Skew over all sinks, SS / FF (make skew, skew-eco)
+     - 69.0 / 44.3 ps
+     - not run
+     - 70.7 / 45.1 ps
+   * - Macro leads at FF
+     - 15.4 to 20.8 ps
+     - not run
+     - 15.7 to 21.2 ps
+
+Worst paths. Setup at SS is the same input path before and after, from
+s_axis_tdata[0] to u_config.shadow_complete, whose 400 ps input budget leaves
+47 to 48 ps. Hold at FF was into the S3 macro before the ECO
+(u_level_filter.u_sram_s3.data_held[9] to u_macro/wd_in[9], +3.2 ps) and is
+into a slice macro after it (g_slice[1].u_slice.u_sram_a.data_held[110] to
+u_macro/wd_in[110], +6.7 ps). Hold at SS is on a path into a register's scan input
+both times, into slice 0's SRAM wrapper before (+7.3 ps) and into the
+configuration registers after (+13.8 ps).
+
+The frozen check passed on logic, pins, pin order, outline and the layers V7,
+M8, V8 and M9 (0 changes each). ``make check-eco`` found outline, pins, the 16
+macros and all 156,818 lines of the power grid's special nets equal, after
+``tests/cases/eco_bad.py`` saw it fail on a copy of the frozen DEF with one
+macro moved by a site, one M8 strap moved by 2 nm and a netlist with a
+NAND2xp5. ``make check-final-eco``: SLVT 12.0%, 0 one-site gaps, 0 withdrawn
+cells in 295,332 instances, clock gating 97.6%.
