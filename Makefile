@@ -249,9 +249,12 @@ define signoff_config
 endef
 OWN_CHECKS = check-final skew xprop scan-shift-frozen
 OWN_CHECKS_ECO = check-late-kit check-eco check-final-eco skew-eco scan-shift-eco
-signoff-frozen: $(FLOW)/6_final.gds handoff-frozen
+# The hand-off views are made in the recipe, since make takes up their stamps before the layouts they read
+signoff-frozen: $(FLOW)/6_final.gds
+	@$(MAKE) --no-print-directory handoff-frozen
 	$(call signoff_config,ltm,$(OWN_CHECKS))
-signoff-eco: $(ECO)/eco.gds $(ECO)/eco.v $(FLOW)/6_final.def handoff-eco
+signoff-eco: $(ECO)/eco.gds $(ECO)/eco.v $(FLOW)/6_final.def
+	@$(MAKE) --no-print-directory handoff-eco
 	$(call signoff_config,ltm_eco,$(OWN_CHECKS_ECO))
 signoff:
 	@status=0; \

@@ -228,8 +228,8 @@ has been run on the current design, as recorded in runs/runs.rst.
        case generator prints the largest difference from a centred collapse.
      - settled in the specification: bench run ramps passes with both steps,
        and the largest difference is 407 (8 stops) and 102 (2 stops), at row
-       70, on rows 49 to 103. The README and the integration notes do not
-       state it yet.
+       70, on rows 49 to 103. The README and the integration notes state
+       it as a known property of the block.
    * - 19
      - The specification said that every stream of a macro has its own
        classes, but in S3 the g^1 writes use classes 1, 5, 9 and 13 and the
