@@ -8,3 +8,6 @@ EQUIV_BUDGET = 900
 
 # Four-state simulation of a file list, with --gates ahead of it for a netlist
 SIM4_RUN = tools/sim4.sh
+
+# Equivalence proof of one mutant of the RTL against the RTL
+MUTANT_PROOF_RUN = tools/mutant_proof.sh
