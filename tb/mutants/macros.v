@@ -1,0 +1,48 @@
+// Memory macros as plain memories
+
+// A disabled macro holds its last read word. The platform model gives x there,
+// which the wrappers never sample, because they take a word only in the cycle
+// after a read.
+module fakeram_256x128 (
+    output reg [127:0] rd_out,
+    input      [7:0]   addr_in,
+    input              we_in,
+    input      [127:0] wd_in,
+    input              clk,
+    input              ce_in
+);
+
+    reg [127:0] words [0:255];
+
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                words[addr_in] <= wd_in;
+            end
+            rd_out <= words[addr_in];
+        end
+    end
+
+endmodule
+
+module fakeram_256x64 (
+    output reg [63:0] rd_out,
+    input      [7:0]  addr_in,
+    input             we_in,
+    input      [63:0] wd_in,
+    input             clk,
+    input             ce_in
+);
+
+    reg [63:0] words [0:255];
+
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                words[addr_in] <= wd_in;
+            end
+            rd_out <= words[addr_in];
+        end
+    end
+
+endmodule
