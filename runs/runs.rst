@@ -402,6 +402,8 @@ beside a whole sign-off run (sign-off checks 390 s, with coverage done 57 s
 into them; flow 114 s, equivalence 60 s, early check 343 s, floorplan
 check 23 s), ``5 passed, 0 failed``. On fb11ee0, with the pending list
 gone, it took 923 s beside a whole sign-off run, ``5 passed, 0 failed``.
+With the late kit derivation added as a sixth step, it took 977 s on cfddade
+and 892 s on 631da9a, each beside sign-off runs, ``6 passed, 0 failed``.
 
 route-k6-leads
 --------------
@@ -769,8 +771,8 @@ goal copied into the limits), with an empty build folder linked in and the lock
 folder beside it, ``SIGNOFF_JOBS=3`` and ``THREADS=8``. Every stage was built
 again from the RTL: synthesis, the flow to the routed timing ECO, whose log
 repeats that of eco-k6 line for line (four rounds, hold -0.6 to +5.2 ps on the
-flow's extraction), and the GDS. The whole sign-off run then took 147 minutes
-beside the ECO runs below::
+flow's extraction), and the GDS. The whole sign-off run then took 146 minutes
+at three jobs beside the ECO runs below::
 
     PASS  lock, size, placement, structure, design, grid, crossings, equiv, lvs,
           macros, electrical, parasitics, slack, corners, power, rtl, bench, ir,
@@ -784,7 +786,14 @@ beside the ECO runs below::
 
 The goals check now holds the outline (die_area_um2 = 71,637 against 70,900 to
 72,400). Every figure equals full3-k6, so runs/signoff.csv did not change. The
-record check reads N/A in a run that writes the record.
+record check reads N/A in a run that writes the record. The project's own
+checks that followed in the same make call all passed: check-final (SLVT
+12.0%, 0 one-site gaps, 0 withdrawn cells), skew (69.0 ps at SS, 44.3 ps at
+FF, macro leads 15.4 to 20.8 ps at FF), the four-state reset simulation on
+the RTL and the synthesized netlist, and the scan shift simulation through all
+eight chains of the final netlist (SCAN PASS). The make call ended with
+``sign-off: SIGNOFF PASS, 0 of the project's own checks failed`` after 166
+minutes.
 
 This run used the testbench of 071c946, before the step-edge frames and the
 latency check, and its configuration had no rebuilt views yet. The DRC ran on
@@ -903,4 +912,5 @@ macros and all 156,818 lines of the power grid's special nets equal, after
 ``tests/cases/eco_bad.py`` saw it fail on a copy of the frozen DEF with one
 macro moved by a site, one M8 strap moved by 2 nm and a netlist with a
 NAND2xp5. ``make check-final-eco``: SLVT 12.0%, 0 one-site gaps, 0 withdrawn
-cells in 295,332 instances, clock gating 97.6%.
+cells in 295,332 instances, clock gating 97.6%. ``make scan-shift-eco``
+shifted through all eight chains of the ECO netlist and printed ``SCAN PASS``.
