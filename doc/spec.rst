@@ -1135,5 +1135,6 @@ master under the same name) or moved (another place or orientation), and
 fill, decap and tap cells count like every other cell. The count without
 these physical cells is reported beside it. flow/check_eco.py makes both
 counts and compares macros, power-grid shapes, pins and outline with the
-frozen DEF, and the sign-off command's frozen check compares logic, pins,
-pin order, outline and the grid's layers V7 to M9.
+frozen DEF. The sign-off command's frozen check compares logic, pins, pin
+order, outline and the grid's layers V7 to M9, and its own count of changed
+cells, which leaves fill out, is held to 5% as a goal.
