@@ -220,6 +220,17 @@ detailed routing.
      - 0
      - 137,218 (placed)
      - 22,100
+   * - `release-1.0`_
+     - 0024c93
+     - 6
+     - make signoff-eco under the release bars from a clean clone, SIGNOFF PASS
+     - +48.0 (SS)
+     - 0
+     - +6.7 (FF)
+     - n/a
+     - 0 judged
+     - 137,218 (placed)
+     - 22,100
 
 synth-k8-first
 --------------
@@ -402,8 +413,9 @@ beside a whole sign-off run (sign-off checks 390 s, with coverage done 57 s
 into them; flow 114 s, equivalence 60 s, early check 343 s, floorplan
 check 23 s), ``5 passed, 0 failed``. On fb11ee0, with the pending list
 gone, it took 923 s beside a whole sign-off run, ``5 passed, 0 failed``.
-With the late kit derivation added as a sixth step, it took 977 s on cfddade
-and 892 s on 631da9a, each beside sign-off runs, ``6 passed, 0 failed``.
+With the late kit derivation added as a sixth step, it took 977 s on cfddade,
+892 s on 631da9a and 880 s on 702ba21, each beside sign-off runs, ``6
+passed, 0 failed``.
 
 route-k6-leads
 --------------
@@ -914,3 +926,47 @@ macro moved by a site, one M8 strap moved by 2 nm and a netlist with a
 NAND2xp5. ``make check-final-eco``: SLVT 12.0%, 0 one-site gaps, 0 withdrawn
 cells in 295,332 instances, clock gating 97.6%. ``make scan-shift-eco``
 shifted through all eight chains of the ECO netlist and printed ``SCAN PASS``.
+
+release-1.0
+-----------
+
+``make signoff-eco SIGNOFF_ARGS=--release SIGNOFF_JOBS=4 THREADS=8`` on a
+clean clone of 0024c93 with an empty build folder linked in and the lock
+folder beside it. Every stage was built again: synthesis, the frozen flow to
+GDS (its DEF is byte for byte that of closure-k6), the late kit views, the
+ECO (its log repeats `eco-late`_ line for line), the ECO's GDS and netlist,
+and the hand-off views of the ECO database. The whole sign-off run of
+signoff/ltm_eco.toml under the release bars took 102 minutes at four jobs::
+
+    PASS  lock, rebuilt, size, bench, design, structure, placement, grid,
+          crossings, coverage, equiv, frozen, lvs, electrical, parasitics,
+          slack, corners, macros, power, exceptions, constrained, clocks, sdc,
+          ir, rtl, routing, gatesim, mutants, drc, goals, record
+    N/A   antenna, levels, faults
+    figures: bench_line_cycles=256 bench_latency_cycles_w512=798 synth_cells=1.0752e+05
+             die_area_um2=71637 cell_area_um2=22100 wire_length_um=1.1567e+06
+             power_mw=172.95 setup_slack_ns=0.04796 hold_slack_ns=0.006697
+             eco_changed_pct=1.8649
+    SIGNOFF PASS ltm_eco: 31 passed; not applicable: antenna, levels, faults
+
+Setup is +48.0 ps at SS, +178.4 ps at TT and +248.6 ps at FF, hold +6.7 ps at
+FF, +11.3 ps at TT and +13.8 ps at SS. The static drop is 1.93% on VDD and
+2.13% on VSS. LVS found 0 opens in 145,803 nets and 0 shorts, and the DRC
+deck ran 258 rules on 151 of the die's 752 windows with no judged marker
+(70,522 markers in 12 rules that stock blocks break too). The rebuilt check
+found the five committed views equal to the rebuilt ones, and the record
+check found all 19 figures within their bounds. The mutant check caught 27 of
+30 and 19 of 20, with 2, 14, 18 and 100 surviving as before.
+
+The ECO database's own checks in the same make call all passed: the late kit
+capacitance check (ratios 1.1200 on M2 and 1.0601 on M6), the ECO check against
+the frozen layout after it was seen to fail on the bad ECO (2,559 logic cells
+and 6,510 instances with fill changed, no withdrawn cell in the DEF, netlist or
+GDS, outline, pins, macros and grid equal), the layout check (SLVT 12.0%, 0
+one-site gaps), skew (70.7 ps at SS, 45.1 ps at FF, macro leads 15.7 to 21.2
+ps) and the scan shift through all eight chains (SCAN PASS). The make call
+ended with ``sign-off ltm_eco: SIGNOFF PASS, 0 of the project's own checks
+failed`` after 137 minutes in all.
+
+The frozen configuration was not run under the release bars on this commit.
+Its whole run is `closure-k6`_ on 071c946, with the same frozen DEF.
