@@ -254,6 +254,13 @@ def main():
     args = parser.parse_args()
     report_path = args.report or os.path.normpath(os.path.join(os.path.dirname(args.power), "..", "report.json"))
 
+    # The table names its inputs, so each must be a path in the repository or its build folder, as the reader has them
+    outside = [path for path in [args.def_path, args.skew_fast, args.skew_slow, args.power, report_path, args.limits]
+               if os.path.isabs(path) or os.path.normpath(path).split(os.sep)[0] == ".."]
+    if outside:
+        print("macro table: FAIL %s is not a path in the repository or its build folder" % ", ".join(outside), flush=True)
+        return 1
+
     # Read the macros and their leads
     try:
         print("macro table: reading %s" % args.def_path, flush=True)

@@ -3,10 +3,12 @@
 # Keep the including Makefile's default goal, wherever this file is included
 tables_goal := $(.DEFAULT_GOAL)
 
-# Frozen layout of the run eco-k6, with the power report of the whole sign-off run closure-k6
+# Both tables come from the layouts in the build folder and from the power reports that make signoff
+# writes there. TABLE_RUN names the run record of that make call, such as a release run.
+TABLE_RUN ?=
 TABLE_LAYOUT ?= frozen layout
-TABLE_LAYOUT_RUN ?= eco-k6
-TABLE_POWER_RUN ?= closure-k6
+TABLE_LAYOUT_RUN ?= $(TABLE_RUN)
+TABLE_POWER_RUN ?= $(TABLE_RUN)
 TABLE_DEF ?= $(or $(FLOW),build/flow)/6_final.def
 TABLE_SKEW_FAST ?= $(or $(FLOW),build/flow)/skew_fast.log
 TABLE_SKEW_SLOW ?= $(or $(FLOW),build/flow)/skew_slow.log
@@ -16,20 +18,22 @@ TABLE_LIMITS ?= signoff/ltm.limits.toml
 TABLE_DIR ?= doc
 TABLE_SUFFIX ?=
 
-# Late-kit ECO layout, which needs the power report of a sign-off run on its DEF and the names of both runs
+# Late-kit ECO layout, with the power report of the sign-off run of the ECO configuration
 TABLE_ECO_DIR ?= build/eco
 TABLE_ECO_DEF ?= $(TABLE_ECO_DIR)/eco.def
 TABLE_ECO_SKEW_FAST ?= $(TABLE_ECO_DIR)/skew_fast.log
 TABLE_ECO_SKEW_SLOW ?= $(TABLE_ECO_DIR)/skew_slow.log
-TABLE_ECO_POWER ?=
-TABLE_ECO_LAYOUT_RUN ?=
-TABLE_ECO_POWER_RUN ?=
+TABLE_ECO_POWER ?= build/signoff/ltm_eco/power/instances.tsv
+TABLE_ECO_LAYOUT_RUN ?= $(TABLE_RUN)
+TABLE_ECO_POWER_RUN ?= $(TABLE_RUN)
 
 .PHONY: tables tables-eco
 
 # Check the scripts on bad inputs, then write both tables
 # The scripts check their own inputs, so the tables are written on every call and no flow stage is remade.
 define write_tables
+	@[ -n "$(TABLE_LAYOUT_RUN)" ] && [ -n "$(TABLE_POWER_RUN)" ] \
+	    || { echo "tables: give TABLE_RUN, the run record of the make call that built the layouts and signed them off"; exit 1; }
 	python3 tests/cases/tables_bad.py
 	@mkdir -p $(TABLE_DIR)
 	python3 flow/pin_table.py --def $(TABLE_DEF) --layout '$(TABLE_LAYOUT)' --layout-run '$(TABLE_LAYOUT_RUN)' \
@@ -52,9 +56,6 @@ tables-eco: TABLE_POWER = $(TABLE_ECO_POWER)
 tables-eco: TABLE_LAYOUT_RUN = $(TABLE_ECO_LAYOUT_RUN)
 tables-eco: TABLE_POWER_RUN = $(TABLE_ECO_POWER_RUN)
 tables-eco:
-	@[ -n "$(TABLE_POWER)" ] || { echo "tables-eco: give TABLE_ECO_POWER, the power/instances.tsv of a sign-off run on $(TABLE_DEF)"; exit 1; }
-	@[ -n "$(TABLE_LAYOUT_RUN)" ] && [ -n "$(TABLE_POWER_RUN)" ] \
-	    || { echo "tables-eco: give TABLE_ECO_LAYOUT_RUN and TABLE_ECO_POWER_RUN, the run records of the layout and of its sign-off run"; exit 1; }
 	$(write_tables)
 
 .DEFAULT_GOAL := $(tables_goal)

@@ -92,10 +92,12 @@ def pin_command(def_path, out):
     return [sys.executable, os.path.join(ROOT, "flow", "pin_table.py"), "--def", def_path, "--layout-run", "case", "--out", out]
 
 
-def macro_command(folder, def_path, slow, power, out):
-    return [sys.executable, os.path.join(ROOT, "flow", "macro_table.py"), "--def", def_path,
-            "--lef", os.path.join(folder, "case.lef"), "--skew-fast", os.path.join(folder, "skew_fast.log"),
-            "--skew-slow", slow, "--power", power, "--limits", os.path.join(folder, "limits.toml"),
+# The macro table runs in the case folder and takes its inputs by their paths there, as from the project's root
+def macro_command(folder, def_path, slow, power, out, relative=True):
+    name = (lambda path: os.path.relpath(path, folder)) if relative else (lambda path: path)
+    return [sys.executable, os.path.join(ROOT, "flow", "macro_table.py"), "--def", name(def_path),
+            "--lef", os.path.join(folder, "case.lef"), "--skew-fast", name(os.path.join(folder, "skew_fast.log")),
+            "--skew-slow", name(slow), "--power", name(power), "--limits", name(os.path.join(folder, "limits.toml")),
             "--layout-run", "case", "--power-run", "case", "--out", out]
 
 
@@ -134,11 +136,13 @@ def main():
         ("macro without power", macro_command(folder, good_def, good_slow, short_power, out), 1,
          "u_level_filter.u_sram_s3.u_macro has no power figure"),
         ("power of another layout", macro_command(folder, good_def, good_slow, stranger_power, out), 1, "did not read"),
+        ("inputs named by absolute paths", macro_command(folder, good_def, good_slow, good_power, out, relative=False), 1,
+         "is not a path in the repository or its build folder"),
     ]
     passed = 0
     failed = 0
     for name, command, status, message in cases:
-        result = subprocess.run(command, capture_output=True, text=True)
+        result = subprocess.run(command, capture_output=True, text=True, cwd=folder)
         output = result.stdout + result.stderr
         if result.returncode == status and message in output:
             passed += 1
