@@ -336,8 +336,9 @@ xprop: $(XPROP_NETLIST)
 	tb/xprop/reset_xprop.sh --rtl $(RTL_LIST) --gates $(XPROP_NETLIST) --work build/xprop
 
 # Continuous integration
-# Mutants joined once the bench passed
-CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
+# Mutants joined once the bench passed. The record check compares the figures of these checks with
+# runs/signoff.csv, so that a new bench figure without its row fails here rather than in a release run.
+CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants,record
 CI_STEPS = ci-signoff ci-flow equiv early check-floorplan late-kit
 ci-signoff:
 	$(call signoff_run,build/signoff/ci-bench,--only $(CI_SIGNOFF_CHECKS),SIGNOFF PARTIAL)

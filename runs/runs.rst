@@ -231,6 +231,17 @@ detailed routing.
      - 0 judged
      - 137,218 (placed)
      - 22,100
+   * - `bench-record`_
+     - 5b76862
+     - 6
+     - bench and record checks of the frozen configuration, rows renewed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 synth-k8-first
 --------------
@@ -970,3 +981,28 @@ failed`` after 137 minutes in all.
 
 The frozen configuration was not run under the release bars on this commit.
 Its whole run is `closure-k6`_ on 071c946, with the same frozen DEF.
+
+bench-record
+------------
+
+The record check of the frozen configuration, beside the bench, on 5b76862::
+
+    signoff run signoff/ltm.toml -j 8 --only bench,record --out ...
+
+::
+
+    PASS  bench        16 of 16 items passed, 25 s
+    FAIL  record       1 of 2 items passed, 0 s
+            fail listed: 3 figures are not in runs/signoff.csv (--record writes them):
+            bench_latency_cycles_w128, bench_latency_cycles_w512, bench_latency_cycles_w72
+    figures: bench_latency_cycles_w512=798 bench_line_cycles=256 bench_latency_cycles_w128=222
+             bench_latency_cycles_w72=174
+
+The bench's latency figures were added after `closure-k6`_ recorded the rows
+of the frozen configuration, so a whole run under the release bars fails
+there. The same bench run with ``--only bench --record`` wrote the four bench
+figures of the frozen configuration into runs/signoff.csv (the three latency
+rows are new, bench_line_cycles is unchanged at 256). The latency figures
+equal those of the ECO configuration (174, 222 and 798 cycles), since both
+run the same RTL and bench. ``make ci`` now runs the record check with its
+other sign-off checks.

@@ -1,4 +1,7 @@
 name,figure,value
+ltm,bench_latency_cycles_w128,222
+ltm,bench_latency_cycles_w512,798
+ltm,bench_latency_cycles_w72,174
 ltm,bench_line_cycles,256
 ltm,cell_area_um2,22079.9
 ltm,core_area_um2,70309.6
