@@ -5,15 +5,53 @@ The tone mapper ``ltm`` is one flat ASAP7 block of 461.430 x 155.250 um. It
 runs at 1.0 GHz with REMAP_LEVELS = 6 and holds 16 single-port SRAM macros.
 Its input stream, clocks, reset and scan inputs are on the west edge, its
 output stream and scan outputs on the east edge, and it takes its supply from
-straps on M9. The frozen layout is that of the run eco-k6, and the whole
-sign-off run full3-k6 gave it SIGNOFF PASS. Every figure below names the run
-that made it, as the document "Runs" records it. A late kit release will add a
-second database, made by an ECO on the frozen one.
+straps on M9.
+
+What is handed over
+-------------------
+
+The block comes as two databases with the same outline, pins, macros and
+power grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Kit
+     - Made by
+     - Signed off by
+     - Setup at SS
+     - Hold at FF
+   * - frozen, build/flow/
+     - the installed ASAP7 kit
+     - the flow from the frozen RTL to a routed and filled GDS
+     - closure-k6, SIGNOFF PASS (signoff/ltm.toml)
+     - +52.3 ps
+     - +2.4 ps
+   * - ECO, build/eco/
+     - the late kit release
+     - an ECO on a copy of the frozen database
+     - release-1.0, SIGNOFF PASS under the release bars
+       (signoff/ltm_eco.toml)
+     - +48.0 ps
+     - +6.7 ps
+
+A chip built on the late kit release uses the ECO database: it holds no cell
+that the release withdraws and is timed with the release's raised wire
+capacitance. The frozen database serves a chip on the installed kit only.
+Both databases are rebuilt from the committed files by ``make signoff``, which
+signs off both (section "What is open" gives the state of the release run).
+Every figure below names the run that made it, as the document "Runs" records
+it. Figures without a database name are those of the frozen database; the
+section "Late kit release" gives where the ECO database differs.
 
 The pins, with their layer and position, are listed in "Pins of the frozen
-layout", and the macros, with their clock leads and power, in "SRAM macros of
-the frozen layout". Both are generated from the routed layout by ``make
-tables``.
+layout" and "Pins of the late-kit ECO layout", and the macros, with their
+clock leads and power, in "SRAM macros of the frozen layout" and "SRAM macros
+of the late-kit ECO layout". ``make tables tables-eco TABLE_RUN=NAME``
+generates all four from the layouts in the build folder and from the power
+reports that ``make signoff`` writes there, where NAME is the record of that
+make call.
 
 What the block needs
 --------------------
@@ -387,10 +425,10 @@ raised capacitance is what can move its figures.
 
 The ECO database is build/eco/eco.odb, with eco.def, eco.gds and the netlist
 eco.v beside it. ``make tables-eco`` writes its tables as "Pins of the
-late-kit ECO layout" and "SRAM macros of the late-kit ECO layout". Give it the
-power report of a sign-off run on eco.def (TABLE_ECO_POWER) and the names of
-both runs (TABLE_ECO_LAYOUT_RUN, TABLE_ECO_POWER_RUN). Compare them with the
-frozen tables to see whether a pin or a macro moved.
+late-kit ECO layout" and "SRAM macros of the late-kit ECO layout", with the
+power report build/signoff/ltm_eco/power/instances.tsv of the ECO
+configuration's sign-off run. Compare them with the frozen tables to see
+whether a pin or a macro moved.
 
 The ECO found no withdrawn cell to replace and no slew or capacitance
 violation at the late corners. It added 230 hold buffers, resized 145 cells
@@ -453,15 +491,35 @@ Treat this as a property of the block when you tune the curves downstream.
 What is open
 ------------
 
-- The sign-off DRC covered 151 of the die's 752 windows, as the sign-off
+The sign-off command prints notes on what its checks leave out or estimate.
+Those that bear on the figures above, in plain words:
+
+- Extraction: one set of RC rules serves the slow and the fast corner. No
+  separate worst-capacitance and best-capacitance extraction was made, so
+  setup at SS and hold at FF rest on the same wire capacitance.
+- LVS: the kit has no LVS deck. Sign-off traced the GDS metal and vias to the
+  cells' pins and compared the connections with the netlist, extracted no
+  devices, and took the SRAM macros as black boxes with their LEF pins.
+- RTL comparison: of the 85,909 compare points between the RTL and the
+  synthesized netlist, 1,309 rest on random cycles of simulation rather than
+  on a proof.
+- Power: the activity comes from a simulation without cell delays, so the
+  power leaves out glitches.
+- SRAM views: the macros have one typical Liberty view for every corner (the
+  section "What rests on the SRAM models").
+- DRC: the sign-off DRC covered 151 of the die's 752 windows, as the sign-off
   command draws them, and the other windows were not checked. It did not
   judge 70,552 markers in 12 rules that stock blocks break too.
-- The kit has no LVS deck and no antenna rules. Sign-off traced the GDS metal
-  to the cells' pins, extracted no devices, ran no antenna check, and took the
-  SRAM macros as black boxes with their LEF pins.
+
+The rest:
+
+- The frozen database was signed off by closure-k6 on commit 071c946, not
+  under the release bars, and the ECO database by release-1.0 under them.
+  Both are rebuilt unchanged by later commits, but no run has yet signed off
+  both configurations under the release bars on one commit.
+- The kit has no antenna rules, so no antenna check was run.
 - The drop analysis is static with ideal supplies at the M9 straps. No
-  dynamic drop and no electromigration limit was judged, and the power leaves
-  out glitches.
+  dynamic drop and no electromigration limit was judged.
 - The constraints have no capture mode, no fault coverage was computed, and
   the scan test does not cover the SRAM macros.
 - Four mutants survive the bench, undecided by the mutant check's proof step.
