@@ -11,39 +11,55 @@ What is handed over
 -------------------
 
 The block comes as two databases with the same outline, pins, macros and
-power grid:
+power grid. Both were rebuilt from the RTL and signed off under the release
+bars by one make call, ``make signoff SIGNOFF_ARGS=--release``, on a clean
+clone of commit 2097d03 (release 1.0.1, run release-1.0.1):
 
 .. list-table::
    :header-rows: 1
 
-   * - Database
-     - Kit
-     - Made by
-     - Signed off by
-     - Setup at SS
-     - Hold at FF
-   * - frozen, build/flow/
+   * - Figure
+     - Frozen database, build/flow/
+     - ECO database, build/eco/
+   * - Kit
      - the installed ASAP7 kit
-     - the flow from the frozen RTL to a routed and filled GDS
-     - closure-k6, SIGNOFF PASS (signoff/ltm.toml)
-     - +52.3 ps
-     - +2.4 ps
-   * - ECO, build/eco/
      - the late kit release
+   * - Made by
+     - the flow from the frozen RTL to a routed and filled GDS
      - an ECO on a copy of the frozen database
-     - release-1.0, SIGNOFF PASS under the release bars
-       (signoff/ltm_eco.toml)
-     - +48.0 ps
-     - +6.7 ps
+   * - Verdict
+     - SIGNOFF PASS, 30 checks passed (signoff/ltm.toml)
+     - SIGNOFF PASS, 31 checks passed (signoff/ltm_eco.toml)
+   * - Setup at SS, TT, FF
+     - +52.3, +182.0, +250.6 ps
+     - +48.0, +178.4, +248.6 ps
+   * - Hold at FF, TT, SS
+     - +2.4, +6.6, +6.1 ps
+     - +6.7, +11.3, +13.8 ps
+   * - Power at TT, bench run test=workload (estimate)
+     - 172.17 mW
+     - 172.95 mW
+   * - Static drop on VDD and VSS (estimate)
+     - 1.90%, 2.09%
+     - 1.93%, 2.13%
+   * - Cells placed, with fill and taps
+     - 136,988, 295,117
+     - 137,218, 295,332
+   * - LVS
+     - 0 opens in 145,573 nets, 0 shorts
+     - 0 opens in 145,803 nets, 0 shorts
+   * - DRC, 258 rules on 151 of 752 windows
+     - no judged marker
+     - no judged marker
 
 A chip built on the late kit release uses the ECO database: it holds no cell
 that the release withdraws and is timed with the release's raised wire
 capacitance. The frozen database serves a chip on the installed kit only.
-Both databases are rebuilt from the committed files by ``make signoff``, which
-signs off both (section "What is open" gives the state of the release run).
-Every figure below names the run that made it, as the document "Runs" records
-it. Figures without a database name are those of the frozen database; the
-section "Late kit release" gives where the ECO database differs.
+The project's own checks of both databases passed in the same make call.
+Every figure below names the run that made it, as the document "Runs"
+records it. Figures without a database name are those of the frozen
+database; the section "Late kit release" gives where the ECO database
+differs.
 
 The pins, with their layer and position, are listed in "Pins of the frozen
 layout" and "Pins of the late-kit ECO layout", and the macros, with their
@@ -491,8 +507,9 @@ Treat this as a property of the block when you tune the curves downstream.
 What is open
 ------------
 
-The sign-off command prints notes on what its checks leave out or estimate.
-Those that bear on the figures above, in plain words:
+The sign-off command prints notes, here as the release run release-1.0.1
+printed them for both configurations, on what its checks leave out or
+estimate. Those that bear on the figures above, in plain words:
 
 - Extraction: one set of RC rules serves the slow and the fast corner. No
   separate worst-capacitance and best-capacitance extraction was made, so
@@ -505,18 +522,18 @@ Those that bear on the figures above, in plain words:
   on a proof.
 - Power: the activity comes from a simulation without cell delays, so the
   power leaves out glitches.
+- Drop: static, with ideal supplies on the 23 M9 pin shapes of each rail.
+- Netlist comparisons: both hold scan_en and test_mode at 0 and leave the
+  eight scan outputs out; the scan shift simulation covers the chains.
 - SRAM views: the macros have one typical Liberty view for every corner (the
   section "What rests on the SRAM models").
 - DRC: the sign-off DRC covered 151 of the die's 752 windows, as the sign-off
   command draws them, and the other windows were not checked. It did not
-  judge 70,552 markers in 12 rules that stock blocks break too.
+  judge 70,552 markers (frozen) and 70,522 markers (ECO) in 12 rules that
+  stock blocks break too (release-1.0.1).
 
 The rest:
 
-- The frozen database was signed off by closure-k6 on commit 071c946, not
-  under the release bars, and the ECO database by release-1.0 under them.
-  Both are rebuilt unchanged by later commits, but no run has yet signed off
-  both configurations under the release bars on one commit.
 - The kit has no antenna rules, so no antenna check was run.
 - The drop analysis is static with ideal supplies at the M9 straps. No
   dynamic drop and no electromigration limit was judged.

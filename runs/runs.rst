@@ -242,6 +242,17 @@ detailed routing.
      - n/a
      - n/a
      - n/a
+   * - `release-1.0.1`_
+     - 2097d03
+     - 6
+     - make signoff under the release bars from a clean clone, SIGNOFF PASS on both configurations
+     - +52.3 frozen, +48.0 ECO (SS)
+     - 0
+     - +2.4 frozen, +6.7 ECO (FF)
+     - n/a
+     - 0 judged
+     - 136,988 frozen, 137,218 ECO (placed)
+     - 22,080 frozen, 22,100 ECO
 
 synth-k8-first
 --------------
@@ -1006,3 +1017,115 @@ rows are new, bench_line_cycles is unchanged at 256). The latency figures
 equal those of the ECO configuration (174, 222 and 798 cycles), since both
 run the same RTL and bench. ``make ci`` now runs the record check with its
 other sign-off checks.
+
+release-1.0.1
+-------------
+
+One make call on a clean clone of 2097d03 with an empty build folder linked
+in and the lock folder beside it::
+
+    make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=6 THREADS=8
+
+It rebuilt everything from the committed files (synthesis, the frozen flow to
+GDS, the late kit views, the ECO and its GDS and netlist, the hand-off views
+of both databases), ran the whole sign-off command under the release bars on
+each configuration, and the project's own checks after each. It took 135
+minutes and ended with::
+
+    sign-off ltm: SIGNOFF PASS, 0 of the project's own checks failed
+    sign-off ltm_eco: SIGNOFF PASS, 0 of the project's own checks failed
+    make exit 0
+
+Frozen configuration, signoff/ltm.toml, 48 minutes of sign-off at six jobs::
+
+    PASS  lock, rebuilt, size, placement, structure, design, grid, crossings,
+          coverage, equiv, lvs, electrical, parasitics, slack, corners, bench,
+          macros, rtl, power, exceptions, constrained, sdc, clocks, ir,
+          gatesim, routing, drc, mutants, goals, record
+    N/A   frozen (the configuration freezes nothing), antenna, levels, faults
+    figures: synth_cells=1.0752e+05 die_area_um2=71637 core_area_um2=70310
+             cell_area_um2=22080 wire_length_um=1.1562e+06 power_mw=172.17
+             setup_slack_ns=0.052327 hold_slack_ns=0.002376
+             timed_endpoints=1.1678e+05 exceptions=4 excepted_endpoints=0
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS ltm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+ECO configuration, signoff/ltm_eco.toml, 46 minutes of sign-off at six jobs::
+
+    PASS  lock, rebuilt, size, design, bench, structure, placement, grid,
+          coverage, crossings, equiv, frozen, macros, electrical, parasitics,
+          slack, corners, lvs, exceptions, constrained, sdc, clocks, power,
+          ir, routing, gatesim, rtl, mutants, drc, goals, record
+    N/A   antenna, levels, faults
+    figures: synth_cells=1.0752e+05 die_area_um2=71637 cell_area_um2=22100
+             wire_length_um=1.1567e+06 power_mw=172.95 setup_slack_ns=0.04796
+             hold_slack_ns=0.006697 eco_changed_pct=1.8649
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS ltm_eco: 31 passed; not applicable: antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - ECO
+   * - Setup at SS, TT, FF (ps)
+     - +52.3, +182.0, +250.6
+     - +48.0, +178.4, +248.6
+   * - Hold at FF, TT, SS (ps)
+     - +2.4, +6.6, +6.1
+     - +6.7, +11.3, +13.8
+   * - Static drop VDD, VSS
+     - 1.90%, 2.09%
+     - 1.93%, 2.13%
+   * - Power at TT (mW, estimate)
+     - 172.17
+     - 172.95
+   * - LVS
+     - 0 opens in 145,573 nets, 0 shorts
+     - 0 opens in 145,803 nets, 0 shorts
+   * - DRC
+     - 258 rules on 151 of 752 windows, 0 judged, 70,552 markers in 12
+       stock rules
+     - 258 rules on 151 of 752 windows, 0 judged, 70,522 markers in 12
+       stock rules
+   * - RTL comparison
+     - 1,309 of 85,909 compare points on 20,000 random cycles, the rest
+       proved
+     - the same
+   * - Mutants caught
+     - 27 of 30, control 19 of 20 (2, 14, 18, 100 survive)
+     - the same
+
+Every figure equals that of `closure-k6`_ (frozen) and `release-1.0`_ (ECO),
+and the frozen DEF is again byte for byte the one of closure-k6, since
+neither the RTL nor the flow changed. The rebuilt check found the five
+committed views of each database equal to the rebuilt ones. The record check
+of the frozen configuration, which failed on 5b76862 (`bench-record`_), now
+finds all 18 figures.
+
+The own checks of the frozen database: the layout check after it was seen to
+fail on the bad floorplan (SLVT 12.0% of 136,988 cells, 0 one-site gaps, 0
+withdrawn cells in 295,117 instances, chains of 3,496 to 3,497, clock gating
+97.6%), skew (69.0 ps at SS, 44.3 ps at FF, macro leads 15.4 to 20.8 ps at
+FF), the four-state reset simulation on the RTL and the synthesized netlist
+(XPROP PASS) and the scan shift through all eight chains of the final netlist
+(SCAN PASS). Those of the ECO database: the late kit capacitance check (ratios
+1.1200 on M2 and 1.0601 on M6), the ECO check after it was seen to fail on the
+bad ECO (2,559 of 137,218 logic cells and 6,510 of 295,117 instances changed,
+no withdrawn cell in the DEF, netlist or GDS, outline, pins, macros and grid
+as frozen), the layout check (SLVT 12.0% of 137,218 cells, 0 one-site gaps),
+skew (70.7 ps at SS, 45.1 ps at FF, macro leads 15.7 to 21.2 ps at FF) and the
+scan shift (SCAN PASS).
+
+The pin and macro tables (doc/pins.rst, doc/macros.rst, doc/pins_eco.rst,
+doc/macros_eco.rst) were generated from this run's build folder by ``make
+tables tables-eco TABLE_RUN=release-1.0.1``; their figures are unchanged.
+
+ci-1.0.1
+--------
+
+``HOME=$(mktemp -d) CI=true bash .ci/run`` on a clean clone of 2097d03 with
+the lock folder beside it, while a sign-off DRC run used six cores: 744 s,
+ci-signoff (with the record check) 399 s, ci-flow 52 s, equiv 41 s, early
+233 s, check-floorplan 10 s, late-kit 9 s; 6 passed, 0 failed.
