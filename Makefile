@@ -264,6 +264,26 @@ signoff:
 	cat build/signoff/ltm.verdict build/signoff/ltm_eco.verdict; \
 	exit $$status
 
+# Further draws of the sign-off DRC windows on a built layout: the sign-off command checks 151 of the die's
+# 752 windows in a run, and --seed draws others. Each seed runs in its own folder, and the windows of all
+# draws in the build folder are then counted with those of the whole run in build/signoff/NAME.
+# NAME is ltm (frozen) or ltm_eco (ECO); run make signoff first.
+DRC_SEEDS = 1 2
+DRC_JOBS = 6
+DRC_DIE = 461.43 155.25
+DRC_WINDOWS = 151
+drc-draws-%: FORCE
+	@[ -d build/signoff/$*/drc ] || { echo "drc-draws: no whole run in build/signoff/$*"; exit 1; }
+	@for seed in $(DRC_SEEDS); do \
+	    out=build/signoff/drc-$*-$$seed; \
+	    signoff run signoff/$*.toml -j $(DRC_JOBS) --only drc --seed $$seed --out $$out > $$out.log 2>&1; \
+	    grep '^PASS\|^FAIL\|note: the deck\|note: .* markers' $$out.log; tail -n 1 $$out.log; \
+	    grep -q '^PASS  drc' $$out.log || { echo "drc-draws: seed $$seed did not pass"; exit 1; }; \
+	done
+	python3 tests/cases/drc_windows_bad.py
+	python3 flow/drc_windows.py --die $(DRC_DIE) --expect $(DRC_WINDOWS) build/signoff/$*/drc \
+	    $$(ls -d build/signoff/drc-$*-*/drc | sort -t- -k3 -n)
+
 # Reports at the slow corner, one for each mode
 $(PLACE_REPORTS:.rpt=.sum): $(FLOW)/place_%.sum: $(FLOW)/4_place.odb FORCE
 	$(call stamp,$< $(SDC) flow/report.tcl flow/read_constraints.tcl,)
