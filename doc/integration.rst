@@ -528,9 +528,12 @@ estimate. Those that bear on the figures above, in plain words:
 - SRAM views: the macros have one typical Liberty view for every corner (the
   section "What rests on the SRAM models").
 - DRC: the sign-off DRC covered 151 of the die's 752 windows, as the sign-off
-  command draws them, and the other windows were not checked. It did not
-  judge 70,552 markers (frozen) and 70,522 markers (ECO) in 12 rules that
-  stock blocks break too (release-1.0.1).
+  command draws them. It did not judge 70,552 markers (frozen) and 70,522
+  markers (ECO) in 12 rules that stock blocks break too (release-1.0.1).
+  Eight further draws of the DRC alone found no judged marker and bring the
+  windows checked to 463 of 752 on the frozen layout and 463 on the ECO layout
+  (drc-draws). The other windows were not checked, so an abutment or a
+  window outside these may still break a rule.
 
 The rest:
 

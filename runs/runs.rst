@@ -253,6 +253,17 @@ detailed routing.
      - 0 judged
      - 136,988 frozen, 137,218 ECO (placed)
      - 22,080 frozen, 22,100 ECO
+   * - `drc-draws`_
+     - 2097d03 layouts, d46d81b target
+     - 6
+     - eight further draws of the sign-off DRC on each database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged, 463 of 752 windows
+     - n/a
+     - n/a
 
 synth-k8-first
 --------------
@@ -1129,3 +1140,37 @@ ci-1.0.1
 the lock folder beside it, while a sign-off DRC run used six cores: 744 s,
 ci-signoff (with the record check) 399 s, ci-flow 52 s, equiv 41 s, early
 233 s, check-floorplan 10 s, late-kit 9 s; 6 passed, 0 failed.
+
+drc-draws
+---------
+
+Eight further draws of the sign-off DRC on each database of `release-1.0.1`_,
+in its build folder. Seeds 1 and 2 were run as::
+
+    signoff run signoff/ltm.toml -j 6 --only drc --seed N --out ...
+    signoff run signoff/ltm_eco.toml -j 6 --only drc --seed N --out ...
+
+and seeds 3 to 8, at the same time for both databases, by the target that
+runs the same command and counts the windows::
+
+    make drc-draws-ltm DRC_SEEDS="3 4" DRC_JOBS=7
+    make drc-draws-ltm DRC_SEEDS="5 6 7 8" DRC_JOBS=7
+    (the same for drc-draws-ltm_eco)
+
+Every draw passed: ``PASS  drc  3 of 3 items passed`` with no judged marker,
+the GDS equal to the database, and 67,546 to 72,534 markers in 12 to 14 rules
+that stock blocks break too and that the command does not judge. Each draw
+took 16 to 23 minutes at six or seven jobs. flow/drc_windows.py, after it was
+seen to fail on the bad window sets of tests/cases/drc_windows_bad.py, placed
+each window GDS on the die's 47 x 16 grid and counted (the same for both
+databases, since a seed draws the same windows on both)::
+
+    build/signoff/ltm/drc: 151 files, 151 distinct windows, 151 not in the folders before
+    drc-1: 100 new    drc-2: 62 new    drc-3: 51 new    drc-4: 38 new
+    drc-5: 18 new     drc-6: 18 new    drc-7: 14 new    drc-8: 11 new
+    drc windows: 463 of 752 windows (47 x 16 of 10 um) checked in 9 runs
+
+A spot check of seven windows found every marker of a window within 0.6 um of
+the window that the script gave it. The new windows per draw fell from 100 to
+11, so further draws add little: 289 windows of each database were not
+checked. Why the draws favour some windows was not found out.
