@@ -1174,3 +1174,6 @@ A spot check of seven windows found every marker of a window within 0.6 um of
 the window that the script gave it. The new windows per draw fell from 100 to
 11, so further draws add little: 289 windows of each database were not
 checked. Why the draws favour some windows was not found out.
+
+The same on a clean clone of 44dd245, with the machine otherwise idle: 693 s,
+6 passed, 0 failed.
