@@ -292,6 +292,14 @@ $(PLACE_REPORTS): $(FLOW)/place_%.rpt: $(FLOW)/place_%.sum
 	    $(PNR_RUN) flow/report.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 	@echo "$@:"; grep "^cells\|^slvt\|^worst slack\|^tns" $@
 
+# Cells, registers, area and scan cost of each unit and of the parts of the larger ones, after the split is seen to
+# fail on bad netlists
+UNIT_SIZES_NETLIST ?= $(SYNTH_NETLIST)
+.PHONY: unit-sizes
+unit-sizes: $(UNIT_SIZES_NETLIST)
+	python3 tests/cases/unit_sizes_bad.py
+	python3 flow/unit_sizes.py $< --log $(<:.v=.log) --parts --liberty $(SYNTH_LIBS) $(MACRO_LIBS)
+
 # Constraints, macros and supplies of the placed design in each mode, after the check is seen to fail on bad ones
 check-design: $(FLOW)/4_place.odb
 	python3 tests/cases/design_bad.py
