@@ -12,6 +12,7 @@
     "rtl/ltm_expand.v",
     "rtl/ltm_remap.v",
     "rtl/ltm_weight.v",
+    "rtl/ltm_level0_blend.v",
     "rtl/ltm_word_register.v",
     "rtl/ltm_config.v",
     "rtl/ltm_input.v",

@@ -417,11 +417,15 @@ Units and pipeline
      - ltm_input_pyramid, u_input_pyramid (S0, S1, S2)
      - delayed l, reduce of l to G^1 and of G^1 to G^2, the rows of ĝ^1 and
        ĝ^2, weights at level 0
+   * - Level-0 blend
+     - ltm_level0_blend, u_level0_blend
+     - the two streams that the level-0 weight of each delayed pixel selects,
+       their output-time remap and weighted sum, which starts the level-0 sum
    * - Remap slice k
      - ltm_slice, g_slice[k].u_slice (A, B)
-     - four remap evaluators, D_k, reduces 0 to 1, 1 to 2 and 2 to 3, level-0
-       expand and Laplacian, weighted product and one stage of the level-0
-       sum, the Laplacian streams of levels 1 and 2
+     - two remap evaluators, D_k, reduces 0 to 1, 1 to 2 and 2 to 3, level-0
+       expand, weighted expand and one stage of the level-0 sum, the
+       Laplacian streams of levels 1 and 2
    * - Level filter
      - ltm_level_filter, u_level_filter (S3)
      - weights at levels 1 and 2, interpolation over the K Laplacian streams,
@@ -433,16 +437,24 @@ Units and pipeline
 
 At level 0 the input beat goes from u_input through the input pyramid into
 slice 0 and then from slice to slice, one register stage per slice, together
-with the delayed l of the output row, its level-0 weights and the partial sum
-of the weighted Laplacians. Each slice remaps the incoming pair into D_k,
-reduces it into its own G(D_k)^1 row, remaps the delayed pair again to get
-D_k of the output row (the block keeps no r_k lines), subtracts the expand of
-G(D_k)^1 and adds its weighted Laplacian to the sum. The collapse rounds the
-sum, adds the expand of g^1 and saturates.
+with the level-0 weights of the output row and the partial sum of the
+weighted Laplacians. Each slice remaps the incoming pair into D_k, reduces it
+into its own G(D_k)^1 row and subtracts its weighted expand of G(D_k)^1 from
+the sum. The level-0 sum is exact until the collapse rounds it, so its two
+parts can be formed apart::
+
+   Σ_k w_k LD_k^0 = Σ_k w_k D_k - Σ_k w_k E(GD_k^1)
+
+Only the streams k* and k* + 1 have a non-zero weight at a pixel, so the first
+part is (256 - a) D_k* + a D_k*+1. The level-0 blend forms it once for each
+delayed pixel, with four remap evaluators (two pixels, two streams), and hands
+it to slice 0 as the start of the sum. The block keeps no r_k lines. The
+collapse rounds the sum, adds the expand of g^1 and saturates.
 
 The active set changes only at a frame start, after the drain, when the
 pipeline is empty. Every stage therefore reads γ_k, the curve table and the
-line lengths directly, and no pipeline register carries them along. Each
+line lengths directly, and no pipeline register carries them along, except in
+the level-0 blend, whose evaluators take another γ_k in every slot. Each
 slice keeps a local copy of its γ_k, and the sequencer registers W/2 and L'
 once they are derived from W.
 
@@ -488,6 +500,40 @@ from E, so the flush lines carry no samples into any reduce: they only move
 the pipeline, and the result is the one that the mirrored lines of the
 function give. The input pyramid, whose last rows are never used, keeps the
 equivalent pair A and B = z(2y) + 4 z(2y+1) in 31 bits instead.
+
+Level-0 blend
+~~~~~~~~~~~~~
+
+The level-0 blend takes the delayed pair from the input pyramid in the slot
+in which the pyramid registers it, slot P for pixel p, and must give the sum
+of p to slice 0 in slot P + 9, where slice 0 adds its first weighted expand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Stage
+   * - P + 1
+     - l compared with γ_1 to γ_K-1
+   * - P + 2
+     - k* (0 to K - 2) and the level values γ_k* and γ_k*+1
+   * - P + 3 to P + 7
+     - two remap evaluators for each pixel, giving D_k* and D_k*+1
+   * - P + 8
+     - products with 256 - a and a, where a comes from the input pyramid's
+       level-0 weight
+   * - P + 9
+     - their sum, 22 bits signed, to slice 0
+
+The interval k* is clamped exactly as in the weight of the input pyramid, so
+both units select the same pair. The compare with γ_0 is left out, because it
+never changes the pair. Below γ_0 the pair is (0, 0), at or above
+γ_K-1 it is (K - 2, 256), and the evaluator whose weight is zero still runs.
+The evaluators of the blend carry their level value along their pipeline,
+because it changes from slot to slot. The products and sums are exact: each
+D lies in [-4095, 4095] and the weights sum to 256, so the blend's sum lies
+within ±256 × 4095, and after the slices subtract their weighted expands the
+partial sum stays within ±256 × 8190, inside the 22 bits.
 
 Pipeline advance and SRAM access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -974,109 +1020,276 @@ restaged for the clock, synthesis gives:
      - 43,549
 
 These three counts come from the run synth-restaged. Each remap level adds
-about 16,000 cells and two macros in that series. The frozen RTL synthesizes
-to 107,538 cells and 27,971 registers (eco-k6).
+about 16,000 cells and two macros in that series. The RTL of release 1.0.1
+synthesizes to 107,538 cells, 27,971 registers and 36,136 um2 (release-1.0.1),
+of which 19,263 um2 are the 16 macros. Since the shared level-0 blend it
+synthesizes to 102,378 cells, 27,056 registers and 35,366 um2 (area-blend).
 
-The table splits the synthesized netlist of the frozen layout (eco-k6) by
-unit, as flow/unit_sizes.py counts it. Registers, clock gates and macros keep
-their unit's path in the instance name, so their counts are exact. Synthesis
-numbers the other cells (78,946 of 107,538), and each is counted with the one
-unit whose registers, clock gates or macros it feeds, or else with the one
-unit that feeds it. The 1,061 cells that fit neither rule have a row of their
-own, and the split of logic between neighbouring units is an estimate.
+The table splits both netlists by unit, as ``make unit-sizes`` counts them.
+Registers, clock gates and macros keep their unit's path in the instance name,
+so their counts are exact. Every other cell is counted with the one unit whose
+registers, clock gates or macros it feeds, or else with the one unit that
+feeds it, and the cells that fit neither rule have a row of their own. The
+split of logic between neighbouring units is therefore an estimate. The scan
+column is the area that the layout's swap to scan flops adds.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Copies
-     - Cells
-     - Registers
-     - Cells per copy
-     - Registers per copy
+     - Cells, 1.0.1
+     - Cells now
+     - Registers now
+     - Area now (um2)
+     - Scan (um2)
    * - Input
      - 1
      - 1,257
+     - 1,261
      - 290
-     - 1,257
-     - 290
+     - 180
+     - 21
    * - Configuration
      - 1
      - 2,336
+     - 2,353
      - 1,068
-     - 2,336
-     - 1,068
+     - 411
+     - 78
    * - Sequencer
      - 1
      - 1,590
-     - 270
-     - 1,590
-     - 270
+     - 1,599
+     - 273
+     - 202
+     - 20
    * - Input pyramid
      - 1
      - 5,958
+     - 5,952
      - 1,403
-     - 5,958
-     - 1,403
+     - 925
+     - 102
+   * - Level-0 blend
+     - 1
+     -
+     - 5,241
+     - 1,086
+     - 810
+     - 79
    * - Remap slices
      - 6
      - 73,925
-     - 17,828
-     - 12,321
-     - 2,971
+     - 63,465
+     - 15,824
+     - 9,967
+     - 1,154
    * - Level filter
      - 1
      - 4,528
+     - 4,505
      - 1,262
-     - 4,528
-     - 1,262
+     - 731
+     - 92
    * - Collapse
      - 1
      - 1,888
+     - 1,905
      - 426
-     - 1,888
-     - 426
+     - 281
+     - 31
    * - SRAM wrappers, slices
      - 12
      - 12,757
+     - 12,755
      - 4,608
-     - 1,063
-     - 384
+     - 2,098
+     - 336
    * - SRAM wrappers, S0 to S3
      - 4
      - 2,222
+     - 2,158
      - 816
-     - 556
-     - 204
+     - 361
+     - 59
    * - SRAM macros
      - 16
      - 16
+     - 16
      - 0
-     - 1
+     - 19,263
      - 0
    * - Logic between units
      - 1
      - 1,061
+     - 1,168
      - 0
-     - 1,061
+     - 137
      - 0
    * - Total
      -
      - 107,538
-     - 27,971
-     -
-     -
+     - 102,378
+     - 27,056
+     - 35,366
+     - 1,972
 
-A slice holds four remap evaluators, the reduces into levels 1 to 3, the
-level-0 expand and Laplacian, the level-1 and level-2 Laplacians and one stage
-of the level-0 sum. Of its 2,971 registers, 1,236 are in its 13 word
-registers, 620 in the remap evaluators, up to 70 in the deskew, and about
-1,090 in its own pipeline. A remap level is therefore one slice and its two
-SRAM wrappers, 14,447 cells with 3,739 registers, plus two macros. That is
-about four times the plan's 3,500 cells, which counted the level-0 work alone.
-The slope of about 16,000 cells per level comes from the synth-restaged
-series, not from this netlist. REMAP_LEVELS is 6, the accepted value nearest
-to the planned 50,000 cells.
+One slice of release 1.0.1 splits as below (the mean of the six copies).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of a slice
+     - Cells
+     - Registers
+     - Area (um2)
+   * - Four remap evaluators, each
+     - 830 to 837
+     - 155
+     - 126
+   * - Reduce 0 to 1
+     - 802
+     - 135
+     - 116
+   * - Reduce 1 to 2
+     - 720
+     - 134
+     - 107
+   * - Reduce 2 to 3
+     - 893
+     - 217
+     - 133
+   * - Level-0 expand and Laplacian
+     - 754
+     - 117
+     - 106
+   * - Weighted product and sum
+     - 989
+     - 178
+     - 147
+   * - Laplacian unit (LD^1 and LD^2 share it)
+     - 1,011
+     - 131
+     - 138
+   * - 13 word registers
+     - 1,921
+     - 1,236
+     - 435
+   * - Tags, classes, request decode, deskew
+     - 1,017
+     - 98
+     - 123
+   * - Clock gates (84)
+     - 147
+     - 0
+     - 28
+   * - Broadcast registers
+     - 276
+     - 106
+     - 44
+   * - Logic shared by parts
+     - 411
+     - 0
+     - 30
+   * - Total
+     - 12,321
+     - 2,971
+     - 1,926
+
+Each slice SRAM wrapper holds 138 request registers (request, write,
+address and write data), 120 capture and 120 holding registers, and 6 of
+control, 384 in all. Their cells are the scan-free part of the block that no
+change of the datapath touches.
+
+Area recovery
+~~~~~~~~~~~~~
+
+The ranking below was made on the netlist of release 1.0.1 with the same port
+behaviour and the same 16 macros (area-analysis). Savings are estimates from
+the split above and the kit's cell areas, except where a synthesis measured
+them. Standard cells take 16,872 um2 of the release netlist, so 10% of its
+cells is about 10,750 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Saving, cells
+     - Saving, um2
+     - Macro words and slots
+     - Timing at 1.0 GHz
+     - State
+   * - Output-time remap of the two weighted streams in one shared unit
+       (four evaluators) instead of two evaluators in every slice
+     - 6,270 estimated, 5,160 measured
+     - 925 estimated, 770 measured
+     - none
+     - the unit's paths lie within the existing stage budget; placed at
+       +32.5 ps (place-blend)
+     - made (area-blend)
+   * - Selected Laplacians or expands passed down the chain, with the
+       weighted product once at the end instead of in every slice
+     - 3,500 to 4,170
+     - 480 to 575
+     - none
+     - medium: the end stage must give its sum in the slot of today's last
+       partial sum, and the cheaper form with one product needs one more slot
+     - not made
+   * - Shared reduces 1 to 2 and 2 to 3 (see below)
+     - about 1,350
+     - about 210 at K = 6, 360 at K = 10
+     - the same words and classes as now, each stream in its own slice
+       macros
+     - high: the state read to write loop of each stream leaves no slot for a
+       central unit
+     - not made
+   * - Wrapper registers: the eight write-data bits that are always zero,
+       and the request registers merged with the slice's own
+     - about 430
+     - about 72
+     - none
+     - medium for the merge (hold at the macro pins, channel placement)
+     - not made
+   * - The evaluators carry the segment and offset instead of l
+     - about 500
+     - about 56
+     - none
+     - low
+     - not made
+
+The four estimates that are not made add up to about 5,800 to 6,500 cells, so
+the changes found recover about 10,900 to 11,700 cells, 10.2% to 10.8% of the
+release netlist, of which the shared level-0 blend is 4.8% as measured. No
+stage merge fits the clock: merging any two stages of an evaluator or of the
+weighted product gives a stage of 1,030 to 1,450 ps at SS without wires,
+against stages of 420 to 810 ps today. The head and holding registers of the
+wrappers stay, because the macro's read data is unknown after a cycle without
+an access and both slice macros have reads in consecutive slots.
+
+A shared level 1 to 3 filter, as the statement of work lists it, must sustain
+at W = 512 half a level-2 column and a quarter of a level-3 column per slot
+for every stream, 4.5 columns per slot at K = 6 and 7.5 at K = 10, so it
+needs five lanes at K = 6 and eight at K = 10 against 12 and 20 datapaths
+today. Each stream keeps its state where the slices keep it: 48 words of
+macro B (208 to 255) for the reduce 1 to 2 and 32 words of macro A (96 to
+127) for the reduce 2 to 3. Macro B has no free word, and in lines 8s + 14 only
+classes 3, 5, 7, 11 and 15 are free. Macro A has 128 free words but only
+classes 6 and 14 free in lines 4q + 6. A stream's accesses must therefore keep
+their classes in its own slice's tag, so a lane can serve only neighbouring
+slices, two at level 2 and four at level 3. Only the vertical arithmetic of
+the reduces can be shared (40 um2 a stream for 1 to 2, 34 um2 for 2 to 3). The
+horizontal passes, word registers and write-back registers stay with each
+stream. A central unit would need about 204 bus bits a stream, registered
+both ways at 1.0 GHz, and two more slots in the read to write loop, which put
+the reduce 1 to 2 write on class 6, the expand read of macro B. It would cost
+about 150 um2 at K = 6 more than it saves.
+
+A slice of the current RTL holds two remap evaluators and no delayed
+broadcast, 10,578 cells and 2,637 registers, and a remap level is one slice
+and its two SRAM wrappers, about 12,700 cells, plus two macros. That is about
+3.6 times the plan's 3,500 cells, which counted the level-0 work alone.
+REMAP_LEVELS stays 6, the accepted value nearest to the planned 50,000 cells.
 
 RTL freeze
 ----------

@@ -23,7 +23,7 @@ module ltm #(
 );
 
     localparam K = REMAP_LEVELS;
-    localparam UNITS = K + 6;
+    localparam UNITS = K + 7;
 
     // Unit indices of the replicated reset and advance registers; 0 is the sequencer's own
     localparam INPUT = 1;
@@ -31,7 +31,8 @@ module ltm #(
     localparam PYRAMID = 3;
     localparam FILTER = 4;
     localparam COLLAPSE = 5;
-    localparam SLICES = 6;
+    localparam BLEND = 6;
+    localparam SLICES = 7;
 
     // Scan chains are stitched after placement
     assign scan_out = 8'd0;
@@ -166,11 +167,11 @@ module ltm #(
     wire [14:0] chain_line [0:K];
     wire [7:0]  chain_column [0:K];
     wire [23:0] chain_sample [0:K];
-    wire [23:0] chain_delayed [0:K];
     wire [7:0]  chain_interval [0:K];
     wire [17:0] chain_blend [0:K];
     wire [43:0] chain_sum [0:K];
     wire [7:0]  ghat;
+    wire [23:0] delayed;
 
     ltm_input_pyramid #(.REMAP_LEVELS(K)) u_input_pyramid (
         .clk               (core_clock),
@@ -191,14 +192,27 @@ module ltm #(
         .chain_valid       (chain_valid[0]),
         .chain_line        (chain_line[0]),
         .chain_column      (chain_column[0]),
-        .delayed           (chain_delayed[0]),
+        .delayed           (delayed),
         .interval          (chain_interval[0]),
         .blend             (chain_blend[0]),
         .ghat              (ghat)
     );
 
     assign chain_sample[0] = sample;
-    assign chain_sum[0] = 44'd0;
+
+    // Weighted D of the output row, the head of the level-0 sum
+    ltm_level0_blend #(.REMAP_LEVELS(K)) u_level0_blend (
+        .clk          (core_clock),
+        .reset        (reset_copies[BLEND]),
+        .advance      (advance_copies[BLEND]),
+        .scan_en      (scan_en),
+        .level_values (level_values),
+        .curve_base   (curve_base),
+        .curve_slope  (curve_slope),
+        .delayed      (delayed),
+        .blend        (chain_blend[0]),
+        .sum          (chain_sum[0])
+    );
 
     // Remap slices, west to east
     wire [K*14-1:0] slice_laplacian;
@@ -224,7 +238,6 @@ module ltm #(
                 .tag_line_in    (chain_line[k]),
                 .tag_column_in  (chain_column[k]),
                 .sample_in      (chain_sample[k]),
-                .delayed_in     (chain_delayed[k]),
                 .interval_in    (chain_interval[k]),
                 .blend_in       (chain_blend[k]),
                 .sum_in         (chain_sum[k]),
@@ -232,7 +245,6 @@ module ltm #(
                 .tag_line_out   (chain_line[k+1]),
                 .tag_column_out (chain_column[k+1]),
                 .sample_out     (chain_sample[k+1]),
-                .delayed_out    (chain_delayed[k+1]),
                 .interval_out   (chain_interval[k+1]),
                 .blend_out      (chain_blend[k+1]),
                 .sum_out        (chain_sum[k+1]),

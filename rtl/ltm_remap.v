@@ -1,6 +1,8 @@
 // Remap evaluator
 
-module ltm_remap (
+module ltm_remap #(
+    parameter LEVEL_PER_PIXEL = 0
+) (
     input                pipe_clock,
     input  [11:0]        log_value,
     input  [11:0]        level_value,
@@ -8,6 +10,33 @@ module ltm_remap (
     input  [159:0]       curve_slope,
     output signed [12:0] difference
 );
+
+    // Level value beside the stage 3 and 4 registers. A caller that changes
+    // the level in every slot sets LEVEL_PER_PIXEL, so that it moves with l.
+    wire [11:0] level_3;
+    wire [11:0] level_4;
+
+    generate
+        if (LEVEL_PER_PIXEL != 0) begin : g_level_pipe
+            reg [11:0] level_1_q;
+            reg [11:0] level_2_q;
+            reg [11:0] level_3_q;
+            reg [11:0] level_4_q;
+
+            always @(posedge pipe_clock) begin
+                level_1_q <= level_value;
+                level_2_q <= level_1_q;
+                level_3_q <= level_2_q;
+                level_4_q <= level_3_q;
+            end
+
+            assign level_3 = level_3_q;
+            assign level_4 = level_4_q;
+        end else begin : g_level_fixed
+            assign level_3 = level_value;
+            assign level_4 = level_value;
+        end
+    endgenerate
 
     // Stage 1: distance to the level
     wire signed [12:0] distance = $signed({1'b0, log_value}) - $signed({1'b0, level_value});
@@ -71,16 +100,16 @@ module ltm_remap (
         negative_4 <= negative_3;
         log_4 <= log_3;
         if (negative_3) begin
-            offset_4 <= $signed({2'b0, log_3}) - $signed({2'b0, level_value}) - 14'sd1;
+            offset_4 <= $signed({2'b0, log_3}) - $signed({2'b0, level_3}) - 14'sd1;
         end else begin
-            offset_4 <= $signed({2'b0, level_value}) - $signed({2'b0, log_3});
+            offset_4 <= $signed({2'b0, level_3}) - $signed({2'b0, log_3});
         end
     end
 
     // Stage 5: difference of the remapped value to l. The clamp of the
     // remapped value to 0 or 4095 is decided beside the sum.
-    wire below_zero = negative_4 & (magnitude_4 > level_value);
-    wire above_top = ~negative_4 & (magnitude_4 > ~level_value);
+    wire below_zero = negative_4 & (magnitude_4 > level_4);
+    wire above_top = ~negative_4 & (magnitude_4 > ~level_4);
     wire signed [13:0] moved = offset_4 + $signed({2'b0, magnitude_4});
     wire signed [13:0] unclamped = negative_4 ? ~moved : moved;
     wire signed [12:0] from_zero = -$signed({1'b0, log_4});

@@ -20,7 +20,6 @@ module ltm_slice #(
     input  [14:0]        tag_line_in,
     input  [7:0]         tag_column_in,
     input  [23:0]        sample_in,
-    input  [23:0]        delayed_in,
     input  [7:0]         interval_in,
     input  [17:0]        blend_in,
     input  [43:0]        sum_in,
@@ -28,7 +27,6 @@ module ltm_slice #(
     output [14:0]        tag_line_out,
     output [7:0]         tag_column_out,
     output [23:0]        sample_out,
-    output [23:0]        delayed_out,
     output [7:0]         interval_out,
     output [17:0]        blend_out,
     output [43:0]        sum_out,
@@ -52,7 +50,6 @@ module ltm_slice #(
     reg [14:0] tag_line;
     reg [7:0]  tag_column;
     reg [23:0] sample;
-    reg [23:0] delayed;
     reg [7:0]  interval;
     reg [17:0] blend;
 
@@ -65,7 +62,6 @@ module ltm_slice #(
         tag_line <= tag_line_in;
         tag_column <= tag_column_in;
         sample <= sample_in;
-        delayed <= delayed_in;
         interval <= interval_in;
         blend <= blend_in;
     end
@@ -74,7 +70,6 @@ module ltm_slice #(
     assign tag_line_out = tag_line;
     assign tag_column_out = tag_column;
     assign sample_out = sample;
-    assign delayed_out = delayed;
     assign interval_out = interval;
     assign blend_out = blend;
 
@@ -660,35 +655,15 @@ module ltm_slice #(
         expanded_odd <= expand_odd_total[16:4];
     end
 
-    // Output-time remap of the delayed input
-    wire signed [12:0] output_difference_even;
-    wire signed [12:0] output_difference_odd;
-
-    ltm_remap u_remap_delayed_even (
-        .pipe_clock  (pipe_clock),
-        .log_value   (delayed[11:0]),
-        .level_value (level_local),
-        .curve_base  (curve_base),
-        .curve_slope (curve_slope),
-        .difference  (output_difference_even)
-    );
-
-    ltm_remap u_remap_delayed_odd (
-        .pipe_clock  (pipe_clock),
-        .log_value   (delayed[23:12]),
-        .level_value (level_local),
-        .curve_base  (curve_base),
-        .curve_slope (curve_slope),
-        .difference  (output_difference_odd)
-    );
-
-    // Level-0 Laplacian
+    // Level-0 Laplacian without its D term. The level-0 blend seeds the sum
+    // with the weighted D of the two streams in use, so the slice adds only
+    // the weighted -E, and the integer sum is unchanged.
     reg signed [13:0] laplacian_even;
     reg signed [13:0] laplacian_odd;
 
     always @(posedge pipe_clock) begin
-        laplacian_even <= {output_difference_even[12], output_difference_even} - {expanded_even[12], expanded_even};
-        laplacian_odd <= {output_difference_odd[12], output_difference_odd} - {expanded_odd[12], expanded_odd};
+        laplacian_even <= -{expanded_even[12], expanded_even};
+        laplacian_odd <= -{expanded_odd[12], expanded_odd};
     end
 
     // Hat weight of this slice, decoded from the incoming pair
