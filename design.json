@@ -24,6 +24,7 @@
     "rtl/ltm_lf_expand.v",
     "rtl/ltm_level_filter.v",
     "rtl/ltm_collapse.v",
+    "rtl/ltm_level0_weight.v",
     "rtl/ltm.v"
   ],
   "inc": [],

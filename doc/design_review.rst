@@ -8,8 +8,10 @@ fault that a case showed, with the fix that the design carries and the test or
 run that covers it. Rows 1 to 11 come from the first review of the plan, rows
 12 to 14 from a second reading of the plan and the requirements, in which
 nothing was run, rows 15 and 16 from the architecture that the
-specification gives, which changed the plan, and row 17 from a testbench run
-with one-cycle resets. The column "Status" says what
+specification gives, which changed the plan, row 17 from a testbench run
+with one-cycle resets, and rows 22 and 23 from the review of the shared
+level-0 blend, by a reviewer with no part in it, who was given the
+requirements, the specification and the change. The column "Status" says what
 has been run on the current design, as recorded in runs/runs.rst.
 
 .. list-table::
@@ -270,3 +272,36 @@ has been run on the current design, as recorded in runs/runs.rst.
        9 columns, against the model. The port use is counted from the class
        tables.
      - fixed in the specification: bench run frames passes
+   * - 22
+     - The floorplan sizes the outline from the synthesized area, so the
+       smaller netlist of the level-0 blend (16,103 um2 of cells against
+       16,873) gives a die of 456.57 x 153.63 um, 70,143 um2, below the
+       specification's outline of 70,900 to 72,400 um2. The sign-off's goals
+       check fails on it, and the committed hand-off views no longer match.
+     - medium
+     - The outline stays derived at 52% starting utilization, since the area
+       recovery asks for that outline. The die area goal of both
+       configurations is listed as open in tb/pending with the new figure
+       until the new outline joins the limits, and the hand-off views are
+       regenerated from the new layout. Release 1.0.1 keeps its outline.
+     - ``signoff run signoff/ltm.toml --only placement,goals`` on the placed
+       design, and the whole sign-off run of both configurations.
+     - open: listed in tb/pending (die_area_um2 70,143)
+   * - 23
+     - The specification did not follow the change. Its size section still
+       gave four remap evaluators a slice, the floorplan did not place the
+       new unit, the level-0 blend section named slot P as the one in which
+       the pyramid registers the delayed pair (that is slot P - 1, which
+       would put the sum one slot off), and it did not say when a is taken.
+     - low
+     - The size section gives both netlists by unit and the ranking of the
+       area recovery, the floorplan places the unit, slot P is the one in
+       which the delayed register holds the pair, and a row P + 7 gives the
+       weights from the pyramid's level-0 weight of slot P + 6.
+     - Reading of the specification against the RTL. The reviewer counted
+       the stages in the RTL and with a simulation probe: at W = 72, beat 0
+       of output line 0 (l = 1280 = γ_1) is in the delayed register in slot
+       (3, 7), and the blend's sum 277,760 = 256 x 1085 reaches slice 0 in
+       slot (3, 16).
+     - fixed in the specification
+

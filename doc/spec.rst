@@ -121,9 +121,10 @@ w_k (0 to 256, so 256 means one)::
     γ_k <= g < γ_{k+1}:  a = min(256, ((g - γ_k) * inv_k + 128) >> 8)
                          w_k = 256 - a,  w_{k+1} = a,  all others 0
 
-The weights of every pixel sum to exactly 256. Slice k evaluates only its own
-hat weight, which is zero outside [γ_{k-1}, γ_{k+1}); neighbouring slices take
-a from the same γ_k and inv_k, so they agree.
+The weights of every pixel sum to exactly 256. At level 0 the input pyramid
+gives the pair (k*, a) of each pixel, and at levels 1 and 2 the level filter
+gives it, so the two weights of a pixel always come from the same γ_k and
+inv_k.
 
 Corrections and collapse
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -424,8 +425,12 @@ Units and pipeline
    * - Remap slice k
      - ltm_slice, g_slice[k].u_slice (A, B)
      - two remap evaluators, D_k, reduces 0 to 1, 1 to 2 and 2 to 3, level-0
-       expand, weighted expand and one stage of the level-0 sum, the
+       expand, one stage of the expand pair and of the level-0 sum, the
        Laplacian streams of levels 1 and 2
+   * - Level-0 weight
+     - ltm_level0_weight, u_level0_weight
+     - the weighted expands of the two streams of each pixel, subtracted from
+       the level-0 sum after the last slice
    * - Level filter
      - ltm_level_filter, u_level_filter (S3)
      - weights at levels 1 and 2, interpolation over the K Laplacian streams,
@@ -437,19 +442,21 @@ Units and pipeline
 
 At level 0 the input beat goes from u_input through the input pyramid into
 slice 0 and then from slice to slice, one register stage per slice, together
-with the level-0 weights of the output row and the partial sum of the
-weighted Laplacians. Each slice remaps the incoming pair into D_k, reduces it
-into its own G(D_k)^1 row and subtracts its weighted expand of G(D_k)^1 from
-the sum. The level-0 sum is exact until the collapse rounds it, so its two
-parts can be formed apart::
+with the level-0 weights of the output row, the level-0 sum and the expand
+pair. Each slice remaps the incoming pair into D_k and reduces it into its own
+G(D_k)^1 row. The level-0 sum is exact until the collapse rounds it, so its
+two parts can be formed apart::
 
    Σ_k w_k LD_k^0 = Σ_k w_k D_k - Σ_k w_k E(GD_k^1)
 
 Only the streams k* and k* + 1 have a non-zero weight at a pixel, so the first
-part is (256 - a) D_k* + a D_k*+1. The level-0 blend forms it once for each
-delayed pixel, with four remap evaluators (two pixels, two streams), and hands
-it to slice 0 as the start of the sum. The block keeps no r_k lines. The
-collapse rounds the sum, adds the expand of g^1 and saturates.
+part is (256 - a) D_k* + a D_k*+1 and the second (256 - a) E_k* + a E_k*+1.
+The level-0 blend forms the first once for each delayed pixel, with four
+remap evaluators (two pixels, two streams), and starts the level-0 sum with
+it. The block keeps no r_k lines. Slice k* puts its expand of G(D_k)^1 into
+the lower half of the expand pair and slice k* + 1 into the upper half, and
+the level-0 weight after the last slice weights both and subtracts them from
+the sum. The collapse rounds the sum, adds the expand of g^1 and saturates.
 
 The active set changes only at a frame start, after the drain, when the
 pipeline is empty. Every stage therefore reads γ_k, the curve table and the
@@ -501,12 +508,15 @@ the pipeline, and the result is the one that the mirrored lines of the
 function give. The input pyramid, whose last rows are never used, keeps the
 equivalent pair A and B = z(2y) + 4 z(2y+1) in 31 bits instead.
 
-Level-0 blend
-~~~~~~~~~~~~~
+Level-0 blend and weight
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The level-0 blend takes the delayed pair from the input pyramid in the slot
-in which the pyramid registers it, slot P for pixel p, and must give the sum
-of p to slice 0 in slot P + 9, where slice 0 adds its first weighted expand.
+The level-0 blend takes the delayed pair of pixel p from the input pyramid in
+slot P, in which the pyramid's delayed register holds it, and gives the sum
+of p to slice 0 in slot P + 9. The sum then passes one register a slice up
+to slice K - 2, and the level-0 weight gives the collapse the finished sum of
+p in slot P + 9 + K, the slot in which the last slice gave it before the
+weighted product left the slices.
 
 .. list-table::
    :header-rows: 1
@@ -519,11 +529,29 @@ of p to slice 0 in slot P + 9, where slice 0 adds its first weighted expand.
      - k* (0 to K - 2) and the level values γ_k* and γ_k*+1
    * - P + 3 to P + 7
      - two remap evaluators for each pixel, giving D_k* and D_k*+1
+   * - P + 7
+     - the weights 256 - a and a, from the input pyramid's level-0 weight,
+       which holds p in slot P + 6
    * - P + 8
-     - products with 256 - a and a, where a comes from the input pyramid's
-       level-0 weight
+     - products of D_k* and D_k*+1 with their weights
    * - P + 9
      - their sum, 22 bits signed, to slice 0
+   * - P + 6 + k
+     - the expand of slice k, E_k, beside the pair that slice k - 1 passes
+       on and the pixel's interval k*
+   * - P + 7 + k
+     - slice k's pair: the lower half takes E_k where k = k*, the upper half
+       where k = k* + 1, and both are passed on otherwise (13 bits each)
+   * - P + 10 + k
+     - slice k's level-0 sum, the sum of slice k - 1 passed on (slices 0 to
+       K - 2; the last slice passes its input straight on)
+   * - P + 7 + K
+     - the level-0 weight's products (256 - a) E_k* and a E_k*+1, with a
+       from the last slice's blend register
+   * - P + 8 + K
+     - their sum
+   * - P + 9 + K
+     - the level-0 sum less that sum, to the collapse
 
 The interval k* is clamped exactly as in the weight of the input pyramid, so
 both units select the same pair. The compare with γ_0 is left out, because it
@@ -531,9 +559,11 @@ never changes the pair. Below γ_0 the pair is (0, 0), at or above
 γ_K-1 it is (K - 2, 256), and the evaluator whose weight is zero still runs.
 The evaluators of the blend carry their level value along their pipeline,
 because it changes from slot to slot. The products and sums are exact: each
-D lies in [-4095, 4095] and the weights sum to 256, so the blend's sum lies
-within ±256 × 4095, and after the slices subtract their weighted expands the
-partial sum stays within ±256 × 8190, inside the 22 bits.
+D and each E lies in [-4095, 4095] and the weights sum to 256, so the blend's
+sum and the weighted expands each lie within ±256 × 4095, and the finished
+sum within ±256 × 8190, inside the 22 bits. The pair that enters slice 0 is
+zero, and a half of the pair that no slice fills is multiplied by a weight of
+zero.
 
 Pipeline advance and SRAM access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -975,7 +1005,8 @@ so that its pins face B's across a channel of 10 um, which holds the SRAM
 interface registers and their hold buffers. Each slice's datapath is placed in
 the band below its pair. S0 and S1 face each other at the west end of the
 south edge, S2 beside them, and S3 at the centre of the south edge with the
-level filter. Input, clock, reset and scan inputs are on the west edge,
+level filter. The placer spreads the level-0 blend along the south edge east
+of S2, from x = 88 to 338 um. Input, clock, reset and scan inputs are on the west edge,
 outputs and scan outputs on the east edge, and no pin is on the north or
 south edge.
 
@@ -1022,8 +1053,10 @@ restaged for the clock, synthesis gives:
 These three counts come from the run synth-restaged. Each remap level adds
 about 16,000 cells and two macros in that series. The RTL of release 1.0.1
 synthesizes to 107,538 cells, 27,971 registers and 36,136 um2 (release-1.0.1),
-of which 19,263 um2 are the 16 macros. Since the shared level-0 blend it
-synthesizes to 102,378 cells, 27,056 registers and 35,366 um2 (area-blend).
+of which 19,263 um2 are the 16 macros. With the shared level-0 blend it
+synthesized to 102,378 cells, 27,056 registers and 35,366 um2 (area-blend),
+and with the level-0 weight after the slices as well to 99,009 cells, 26,535
+registers and 34,867 um2 (area-weight).
 
 The table splits both netlists by unit, as ``make unit-sizes`` counts them.
 Registers, clock gates and macros keep their unit's path in the instance name,
@@ -1046,72 +1079,79 @@ column is the area that the layout's swap to scan flops adds.
    * - Input
      - 1
      - 1,257
-     - 1,261
+     - 1,254
      - 290
      - 180
      - 21
    * - Configuration
      - 1
      - 2,336
-     - 2,353
+     - 2,307
      - 1,068
-     - 411
+     - 409
      - 78
    * - Sequencer
      - 1
      - 1,590
-     - 1,599
-     - 273
-     - 202
+     - 1,661
+     - 276
+     - 207
      - 20
    * - Input pyramid
      - 1
      - 5,958
-     - 5,952
+     - 5,838
      - 1,403
-     - 925
+     - 919
      - 102
    * - Level-0 blend
      - 1
      -
-     - 5,241
+     - 5,319
      - 1,086
-     - 810
+     - 816
      - 79
    * - Remap slices
      - 6
      - 73,925
-     - 63,465
-     - 15,824
-     - 9,967
-     - 1,154
+     - 58,488
+     - 15,138
+     - 9,251
+     - 1,104
+   * - Level-0 weight
+     - 1
+     -
+     - 1,547
+     - 162
+     - 212
+     - 12
    * - Level filter
      - 1
      - 4,528
-     - 4,505
+     - 4,519
      - 1,262
-     - 731
+     - 733
      - 92
    * - Collapse
      - 1
      - 1,888
-     - 1,905
+     - 1,923
      - 426
-     - 281
+     - 280
      - 31
    * - SRAM wrappers, slices
      - 12
      - 12,757
-     - 12,755
+     - 12,754
      - 4,608
      - 2,098
      - 336
    * - SRAM wrappers, S0 to S3
      - 4
      - 2,222
-     - 2,158
+     - 2,233
      - 816
-     - 361
+     - 364
      - 59
    * - SRAM macros
      - 16
@@ -1123,17 +1163,17 @@ column is the area that the layout's swap to scan flops adds.
    * - Logic between units
      - 1
      - 1,061
-     - 1,168
+     - 1,150
      - 0
-     - 137
+     - 134
      - 0
    * - Total
      -
      - 107,538
-     - 102,378
-     - 27,056
-     - 35,366
-     - 1,972
+     - 99,009
+     - 26,535
+     - 34,867
+     - 1,934
 
 One slice of release 1.0.1 splits as below (the mean of the six copies).
 
@@ -1230,12 +1270,12 @@ cells is about 10,750 cells.
      - made (area-blend)
    * - Selected Laplacians or expands passed down the chain, with the
        weighted product once at the end instead of in every slice
-     - 3,500 to 4,170
-     - 480 to 575
+     - 3,500 to 4,170 estimated, 3,369 measured
+     - 480 to 575 estimated, 499 measured
      - none
      - medium: the end stage must give its sum in the slot of today's last
        partial sum, and the cheaper form with one product needs one more slot
-     - not made
+     - made (area-weight)
    * - Shared reduces 1 to 2 and 2 to 3 (see below)
      - about 1,350
      - about 210 at K = 6, 360 at K = 10
@@ -1258,9 +1298,10 @@ cells is about 10,750 cells.
      - low
      - not made
 
-The four estimates that are not made add up to about 5,800 to 6,500 cells, so
-the changes found recover about 10,900 to 11,700 cells, 10.2% to 10.8% of the
-release netlist, of which the shared level-0 blend is 4.8% as measured. No
+The estimates add up to about 11,000 to 11,700 cells, 10.3% to 10.9% of the
+release netlist. The two changes that were made recover 8,529 cells (7.9%),
+1,436 registers and 1,269 um2 as measured, and the three that were not made
+about 2,300 cells by estimate. No
 stage merge fits the clock: merging any two stages of an evaluator or of the
 weighted product gives a stage of 1,030 to 1,450 ps at SS without wires,
 against stages of 420 to 810 ps today. The head and holding registers of the
@@ -1285,10 +1326,11 @@ both ways at 1.0 GHz, and two more slots in the read to write loop, which put
 the reduce 1 to 2 write on class 6, the expand read of macro B. It would cost
 about 150 um2 at K = 6 more than it saves.
 
-A slice of the current RTL holds two remap evaluators and no delayed
-broadcast, 10,578 cells and 2,637 registers, and a remap level is one slice
-and its two SRAM wrappers, about 12,700 cells, plus two macros. That is about
-3.6 times the plan's 3,500 cells, which counted the level-0 work alone.
+A slice of the current RTL holds two remap evaluators, no delayed broadcast
+and no weighted product, 9,748 cells and 2,523 registers, and a remap level is
+one slice and its two SRAM wrappers, about 11,900 cells, plus two macros. That
+is about 3.4 times the plan's 3,500 cells, which counted the level-0 work
+alone.
 REMAP_LEVELS stays 6, the accepted value nearest to the planned 50,000 cells.
 
 RTL freeze

@@ -17,11 +17,12 @@ UNITS = [
     ("Input pyramid", r"u_input_pyramid\."),
     ("Level-0 blend", r"u_level0_blend\."),
     ("Remap slices", r"(g_slice\[\d+\])\.u_slice\."),
+    ("Level-0 weight", r"u_level0_weight\."),
     ("Level filter", r"u_level_filter\."),
     ("Collapse", r"u_collapse\."),
 ]
-ROWS = ["Input", "Configuration", "Sequencer", "Input pyramid", "Level-0 blend", "Remap slices", "Level filter",
-        "Collapse", "SRAM wrappers, slices", "SRAM wrappers, S0 to S3"]
+ROWS = ["Input", "Configuration", "Sequencer", "Input pyramid", "Level-0 blend", "Remap slices", "Level-0 weight",
+        "Level filter", "Collapse", "SRAM wrappers, slices", "SRAM wrappers, S0 to S3"]
 MACROS = "SRAM macros"
 SHARED = "Logic between units"
 
@@ -31,7 +32,7 @@ SLICE_PARTS = [
     ("word registers", r"u_\w+_word\."),
     ("SRAM wrappers", r"u_sram_[ab]\."),
     ("deskew", r"g_deskew\."),
-    ("own registers", r"[^.]+$"),
+    ("own registers", r"[^.]+$|g_sum\."),
 ]
 
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
@@ -72,7 +73,9 @@ SLICE_SPLIT = [
                       r"|level2_first_v2|level2_(tail|next)|level2_back|coarse_sample"),
     ("level-0 expand and Laplacian", r"expand_asked_[123]|expand_(first|last|field)|fresh_(left|middle|right)_select"
                                      r"|stored_(left|middle)|fresh_(left|middle)|expanded_(even|odd)|laplacian_(even|odd)"),
-    ("weighted product and sum", r"weight_(even|odd)|(low|high|full)_product_(even|odd)|sum_(even|odd)"),
+    ("weighted product", r"weight_(even|odd)|(low|high|full)_product_(even|odd)"),
+    ("expand pair", r"pair_(lower|upper)_(even|odd)"),
+    ("level-0 sum", r"(g_sum\.)?sum_(even|odd)"),
     ("Laplacian unit, LD^1 and LD^2", r"(fine|a|b)_asked_[123]|unit_\w+|window_[ab]_(left|middle|right)|sum_odd_(column|row)"),
 ] + [("word u_%s_word (%s)" % (word, use), r"u_%s_word\.g_field\[\d+\]\.content" % word) for word, use in SLICE_WORDS] + [
     ("tags, classes, requests, deskew", r"class_(now|before)|g_deskew\.deskew\[\d+\]|level0_(pair|odd)_(read|store)"

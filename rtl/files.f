@@ -21,4 +21,5 @@ rtl/ltm_lf_blend.v
 rtl/ltm_lf_expand.v
 rtl/ltm_level_filter.v
 rtl/ltm_collapse.v
+rtl/ltm_level0_weight.v
 rtl/ltm.v

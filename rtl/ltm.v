@@ -23,7 +23,7 @@ module ltm #(
 );
 
     localparam K = REMAP_LEVELS;
-    localparam UNITS = K + 7;
+    localparam UNITS = K + 8;
 
     // Unit indices of the replicated reset and advance registers; 0 is the sequencer's own
     localparam INPUT = 1;
@@ -32,7 +32,8 @@ module ltm #(
     localparam FILTER = 4;
     localparam COLLAPSE = 5;
     localparam BLEND = 6;
-    localparam SLICES = 7;
+    localparam WEIGHT = 7;
+    localparam SLICES = 8;
 
     // Scan chains are stitched after placement
     assign scan_out = 8'd0;
@@ -169,6 +170,7 @@ module ltm #(
     wire [23:0] chain_sample [0:K];
     wire [7:0]  chain_interval [0:K];
     wire [17:0] chain_blend [0:K];
+    wire [51:0] chain_pair [0:K];
     wire [43:0] chain_sum [0:K];
     wire [7:0]  ghat;
     wire [23:0] delayed;
@@ -217,6 +219,8 @@ module ltm #(
     // Remap slices, west to east
     wire [K*14-1:0] slice_laplacian;
 
+    assign chain_pair[0] = 52'd0;
+
     genvar k;
 
     generate
@@ -240,6 +244,7 @@ module ltm #(
                 .sample_in      (chain_sample[k]),
                 .interval_in    (chain_interval[k]),
                 .blend_in       (chain_blend[k]),
+                .pair_in        (chain_pair[k]),
                 .sum_in         (chain_sum[k]),
                 .tag_valid_out  (chain_valid[k+1]),
                 .tag_line_out   (chain_line[k+1]),
@@ -247,11 +252,26 @@ module ltm #(
                 .sample_out     (chain_sample[k+1]),
                 .interval_out   (chain_interval[k+1]),
                 .blend_out      (chain_blend[k+1]),
+                .pair_out       (chain_pair[k+1]),
                 .sum_out        (chain_sum[k+1]),
                 .laplacian      (slice_laplacian[k*14 +: 14])
             );
         end
     endgenerate
+
+    // Weighted expand of the two streams, taken off the level-0 sum
+    wire [43:0] level0_sum;
+
+    ltm_level0_weight u_level0_weight (
+        .clk     (core_clock),
+        .reset   (reset_copies[WEIGHT]),
+        .advance (advance_copies[WEIGHT]),
+        .scan_en (scan_en),
+        .pair    (chain_pair[K]),
+        .blend   (chain_blend[K]),
+        .sum_in  (chain_sum[K]),
+        .sum_out (level0_sum)
+    );
 
     // Level filter
     wire [13:0] coarse_upper;
@@ -292,7 +312,7 @@ module ltm #(
         .line_beats      (line_beats),
         .line_slots      (line_slots),
         .last_row        (last_row),
-        .sum_in          (chain_sum[K]),
+        .sum_in          (level0_sum),
         .coarse_upper    (coarse_upper),
         .coarse_lower    (coarse_lower),
         .m_axis_tdata    (m_axis_tdata),

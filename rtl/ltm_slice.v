@@ -22,6 +22,7 @@ module ltm_slice #(
     input  [23:0]        sample_in,
     input  [7:0]         interval_in,
     input  [17:0]        blend_in,
+    input  [51:0]        pair_in,
     input  [43:0]        sum_in,
     output               tag_valid_out,
     output [14:0]        tag_line_out,
@@ -29,6 +30,7 @@ module ltm_slice #(
     output [23:0]        sample_out,
     output [7:0]         interval_out,
     output [17:0]        blend_out,
+    output [51:0]        pair_out,
     output [43:0]        sum_out,
     output [13:0]        laplacian
 );
@@ -655,64 +657,42 @@ module ltm_slice #(
         expanded_odd <= expand_odd_total[16:4];
     end
 
-    // Level-0 Laplacian without its D term. The level-0 blend seeds the sum
-    // with the weighted D of the two streams in use, so the slice adds only
-    // the weighted -E, and the integer sum is unchanged.
-    reg signed [13:0] laplacian_even;
-    reg signed [13:0] laplacian_odd;
-
-    always @(posedge pipe_clock) begin
-        laplacian_even <= -{expanded_even[12], expanded_even};
-        laplacian_odd <= -{expanded_odd[12], expanded_odd};
-    end
-
-    // Hat weight of this slice, decoded from the incoming pair
+    // Carry the expands of the weighted streams. Only k* and k* + 1 of each
+    // pixel are kept, and the level-0 weight multiplies them after the last slice.
     wire [3:0] interval_even_in = interval_in[3:0];
     wire [3:0] interval_odd_in = interval_in[7:4];
-    wire [8:0] blend_even_in = blend_in[8:0];
-    wire [8:0] blend_odd_in = blend_in[17:9];
 
-    reg [8:0] weight_even;
-    reg [8:0] weight_odd;
-
-    always @(posedge pipe_clock) begin
-        weight_even <= (interval_even_in == INDEX) ? 9'd256 - blend_even_in : ((interval_even_in + 4'd1 == INDEX) ? blend_even_in : 9'd0);
-        weight_odd <= (interval_odd_in == INDEX) ? 9'd256 - blend_odd_in : ((interval_odd_in + 4'd1 == INDEX) ? blend_odd_in : 9'd0);
-    end
-
-    // Weighted product, two stages
-    reg signed [18:0] low_product_even;
-    reg signed [18:0] high_product_even;
-    reg signed [21:0] full_product_even;
-    reg signed [18:0] low_product_odd;
-    reg signed [18:0] high_product_odd;
-    reg signed [21:0] full_product_odd;
-
-    wire signed [18:0] laplacian_even_wide = {{5{laplacian_even[13]}}, laplacian_even};
-    wire signed [18:0] laplacian_odd_wide = {{5{laplacian_odd[13]}}, laplacian_odd};
+    reg [12:0] pair_lower_even;
+    reg [12:0] pair_upper_even;
+    reg [12:0] pair_lower_odd;
+    reg [12:0] pair_upper_odd;
 
     always @(posedge pipe_clock) begin
-        low_product_even <= laplacian_even_wide * $signed({1'b0, weight_even[3:0]});
-        high_product_even <= laplacian_even_wide * $signed({1'b0, weight_even[8:4]});
-        low_product_odd <= laplacian_odd_wide * $signed({1'b0, weight_odd[3:0]});
-        high_product_odd <= laplacian_odd_wide * $signed({1'b0, weight_odd[8:4]});
+        pair_lower_even <= (interval_even_in == INDEX) ? expanded_even : pair_in[12:0];
+        pair_upper_even <= (interval_even_in + 4'd1 == INDEX) ? expanded_even : pair_in[25:13];
+        pair_lower_odd <= (interval_odd_in == INDEX) ? expanded_odd : pair_in[38:26];
+        pair_upper_odd <= (interval_odd_in + 4'd1 == INDEX) ? expanded_odd : pair_in[51:39];
     end
 
-    always @(posedge pipe_clock) begin
-        full_product_even <= {{3{low_product_even[18]}}, low_product_even} + {high_product_even[17:0], 4'd0};
-        full_product_odd <= {{3{low_product_odd[18]}}, low_product_odd} + {high_product_odd[17:0], 4'd0};
-    end
+    assign pair_out = {pair_upper_odd, pair_lower_odd, pair_upper_even, pair_lower_even};
 
-    // Partial sum over the slices
-    reg signed [21:0] sum_even;
-    reg signed [21:0] sum_odd;
+    // Pass the level-0 sum on. The last slice has no register here, because
+    // the result register of the level-0 weight takes its slot.
+    generate
+        if (INDEX < REMAP_LEVELS - 1) begin : g_sum
+            reg [21:0] sum_even;
+            reg [21:0] sum_odd;
 
-    always @(posedge pipe_clock) begin
-        sum_even <= $signed(sum_in[21:0]) + full_product_even;
-        sum_odd <= $signed(sum_in[43:22]) + full_product_odd;
-    end
+            always @(posedge pipe_clock) begin
+                sum_even <= sum_in[21:0];
+                sum_odd <= sum_in[43:22];
+            end
 
-    assign sum_out = {sum_odd, sum_even};
+            assign sum_out = {sum_odd, sum_even};
+        end else begin : g_sum_through
+            assign sum_out = sum_in;
+        end
+    endgenerate
 
     // Reduce 1 to 2: horizontal pass on the G(D)^1 stream
     reg signed [12:0] fine_history_1;
