@@ -27,9 +27,9 @@ fi
 # The self-test proves a mutant that the bench catches and passes only if the proof finds the difference
 if [ $selftest -eq 1 ]; then
     [ ${#jobs[@]} -eq 0 ] || usage
-    echo "run_proofs: self-test on $here/m29.job, which must differ"
+    echo "run_proofs: self-test on $here/selftest.job, which must differ"
     status=0
-    $MUTANT_PROOF_RUN "$here/m29.job" "$out/m29" || status=$?
+    $MUTANT_PROOF_RUN "$here/selftest.job" "$out/selftest" || status=$?
     if [ $status -eq 1 ]; then
         echo "run_proofs: self-test passed, the known difference was found"
         echo "1 passed, 0 failed"
