@@ -47,7 +47,8 @@ built = "build/handoff/frozen/ltm_*.lib"
 committed = "views/frozen/ltm_*.sdc"
 built = "build/handoff/frozen/ltm_*.sdc"
 
-# Area recovery: the analysis estimates 101,252 cells after the shared level-0 blend (107,522 less 6,270); 5% over that
+# Area recovery: the analysis estimates 97,752 cells after the level-0 blend and weight (107,522 less 6,270 and
+# 3,500); 5% over that
 [[goal]]
 figure = "synth_cells"
-max = 106300
+max = 102600
