@@ -244,12 +244,17 @@ proc legalize_on_even_sites {} {
         if {![llength $homeless]} {
             return
         }
-        # Offset each one by some rows and a fraction of a site, so that the legalizer must place it again elsewhere
+        # Offset each one by some rows and some sites, so that the legalizer must place it again in another stretch
+        set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
         foreach inst $homeless {
             lassign [$inst getLocation] x y
-            set y [expr {$y + ($round % 2 ? 1 : -1) * (2 * $round) * $row_height}]
+            puts "Even gaps: round $round, [$inst getName] ([[$inst getMaster] getName]) at $x $y has no room"
+            set direction [expr {$round % 2 ? 1 : -1}]
+            set y [expr {$y + $direction * (2 * $round) * $row_height}]
             set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
-            $inst setLocation [expr {$x + 1}] $y
+            set x [expr {$x + $direction * (8 * $round) * $site_width + 1}]
+            set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+            $inst setLocation $x $y
         }
         detailed_placement
     }
