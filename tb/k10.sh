@@ -1,18 +1,29 @@
 #!/usr/bin/env bash
-# Workload at REMAP_LEVELS = 10
+# Cases at REMAP_LEVELS = 10
 set -u
 cd "$(dirname "$0")/.."
 
 scratch=build/tb-k10
 case_dir=tests/cases/k10
+cases=("$@")
+[ ${#cases[@]} -gt 0 ] || cases=(workload)
 
 # check the inputs
-for file in rtl/files.f tb/ltm_tb.sv $case_dir/workload/stimulus.hex $case_dir/workload/expected.hex; do
+for file in rtl/files.f tb/ltm_tb.sv; do
   if [ ! -f "$file" ]; then
     echo "missing: $file"
-    echo "0 passed, 1 failed"
+    echo "0 passed, ${#cases[@]} failed"
     exit 1
   fi
+done
+for name in "${cases[@]}"; do
+  for file in $case_dir/$name/stimulus.hex $case_dir/$name/expected.hex; do
+    if [ ! -f "$file" ]; then
+      echo "missing: $file"
+      echo "0 passed, ${#cases[@]} failed"
+      exit 1
+    fi
+  done
 done
 models=$(ls tb/models/*.v tb/models/*.sv 2>/dev/null)
 if [ -z "$models" ]; then
@@ -73,17 +84,23 @@ if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal \
   exit 1
 fi
 
-# run the workload case
-log="$scratch/logs/workload.log"
-start=$(date +%s%N)
-"$scratch/obj/Vltm_tb" +test=workload +cases=$case_dir +period_ns=1 | tee "$log" | grep -v '^- '
-status=${PIPESTATUS[0]}
-elapsed=$(( ($(date +%s%N) - start) / 10000000 ))
-last=$(grep -v '^- ' "$log" | grep -v '^[[:space:]]*$' | tail -n 1)
-echo "run took $((elapsed / 100)).$(printf '%02d' $((elapsed % 100))) s"
-if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
-  echo "1 passed, 0 failed"
-else
-  echo "0 passed, 1 failed"
-  exit 1
-fi
+# run each case
+passed=0
+failed=0
+for name in "${cases[@]}"; do
+  log="$scratch/logs/$name.log"
+  start=$(date +%s%N)
+  "$scratch/obj/Vltm_tb" +test=$name +cases=$case_dir +period_ns=1 | tee "$log" | grep -v '^- '
+  status=${PIPESTATUS[0]}
+  elapsed=$(( ($(date +%s%N) - start) / 10000000 ))
+  last=$(grep -v '^- ' "$log" | grep -v '^[[:space:]]*$' | tail -n 1)
+  echo "$name took $((elapsed / 100)).$(printf '%02d' $((elapsed % 100))) s"
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name, see $log"
+    failed=$((failed + 1))
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
