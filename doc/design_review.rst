@@ -9,9 +9,10 @@ run that covers it. Rows 1 to 11 come from the first review of the plan, rows
 12 to 14 from a second reading of the plan and the requirements, in which
 nothing was run, rows 15 and 16 from the architecture that the
 specification gives, which changed the plan, row 17 from a testbench run
-with one-cycle resets, and rows 22 and 23 from the review of the shared
-level-0 blend, by a reviewer with no part in it, who was given the
-requirements, the specification and the change. The column "Status" says what
+with one-cycle resets, rows 22 and 23 from the review of the shared level-0
+blend and rows 24 to 26 from the review of the level-0 weight, each by a
+reviewer with no part in the change, who was given the requirements, the
+specification and the change. The column "Status" says what
 has been run on the current design, as recorded in runs/runs.rst.
 
 .. list-table::
@@ -304,4 +305,53 @@ has been run on the current design, as recorded in runs/runs.rst.
        (3, 7), and the blend's sum 277,760 = 256 x 1085 reaches slice 0 in
        slot (3, 16).
      - fixed in the specification
+   * - 24
+     - On the netlist of the level-0 weight the clock tree stage stopped:
+       the tie cell of bit 122 of slice 2's macro B write data, in the channel
+       between the macros, came back to the same odd stretch of row after
+       every row offset of the even-site legalization, and the stage gave up
+       after ten rounds. The same netlist stopped at 2, 3 and 4 threads, and
+       the netlist before the change placed only in round 9 of 10. The
+       change's commit had recorded synthesis alone.
+     - high
+     - The legalization moves a cell without room by some sites as well as
+       some rows and names it in the log (bc4a538).
+     - The flow through routing and both GDS files on the netlist of the
+       level-0 weight (place-weight), and the whole sign-off run.
+     - fixed: the cell places in round 5; the flow's routed setup is
+       +43.7 ps and hold +5.2 ps
+   * - 25
+     - The specification and the records did not follow the level-0 weight.
+       The floorplan still gave the level-0 blend its place before the
+       change and left out the new unit. The area recovery gave 10.3% to
+       10.9% where the table adds up to 10,809 cells, 10.1%. It said that no
+       stage merge fits the clock, while the new unit does 256 - a and a
+       whole product in one stage (823 ps at SS without wires). It spoke of
+       a half of the pair that no slice fills, which cannot happen since k*
+       lies in 0 to K - 2, and gave every slice a stage of the level-0 sum,
+       which the last slice does not have. The runs it cited were not in the
+       run records, and the model's guide still spoke of the slices' hat
+       weights.
+     - low
+     - Corrected in the specification, the model's guide and the run
+       records. The comment in the model itself still says that each slice
+       forms its own hat as the datapath did, because the model is not
+       changed by the area recovery.
+     - Reading of the specification against the RTL and the layout of
+       place-weight.
+     - fixed in the specification and the run records
+   * - 26
+     - At K = 10, a frame of W = 64 or 72 followed by one of W = 128 stops
+       the simulation at slice 2's check that no G(D_k)^1 row is read before
+       the frame produced it: a drain slot of the old frame, tag (68, 6), is
+       still in slice 2 when line_slots has already changed to the new
+       frame's 64, and the check takes it for a read of output row 65 while
+       32 rows are stored. The same holds for the RTL of release 1.0.1. With
+       the assertions off, the output of three such cases equals the model's.
+     - medium
+     - None yet. The check must tell the old frame's slots from the new
+       ones by more than the line number. The data path is not at fault.
+     - The reviewer's width-change cases at K = 10 (not in the repository);
+       the bench runs only the workload at K = 10.
+     - open: the check fires on a legal case; no K = 10 run changes W
 

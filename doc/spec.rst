@@ -425,8 +425,8 @@ Units and pipeline
    * - Remap slice k
      - ltm_slice, g_slice[k].u_slice (A, B)
      - two remap evaluators, D_k, reduces 0 to 1, 1 to 2 and 2 to 3, level-0
-       expand, one stage of the expand pair and of the level-0 sum, the
-       Laplacian streams of levels 1 and 2
+       expand, one stage of the expand pair and, in every slice but the last,
+       of the level-0 sum, the Laplacian streams of levels 1 and 2
    * - Level-0 weight
      - ltm_level0_weight, u_level0_weight
      - the weighted expands of the two streams of each pixel, subtracted from
@@ -562,8 +562,8 @@ because it changes from slot to slot. The products and sums are exact: each
 D and each E lies in [-4095, 4095] and the weights sum to 256, so the blend's
 sum and the weighted expands each lie within ±256 × 4095, and the finished
 sum within ±256 × 8190, inside the 22 bits. The pair that enters slice 0 is
-zero, and a half of the pair that no slice fills is multiplied by a weight of
-zero.
+zero. Since k* lies in 0 to K - 2, some slice fills both halves of every
+pair, and a weight of zero (a = 0 or a = 256) multiplies a filled half.
 
 Pipeline advance and SRAM access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1005,8 +1005,10 @@ so that its pins face B's across a channel of 10 um, which holds the SRAM
 interface registers and their hold buffers. Each slice's datapath is placed in
 the band below its pair. S0 and S1 face each other at the west end of the
 south edge, S2 beside them, and S3 at the centre of the south edge with the
-level filter. The placer spreads the level-0 blend along the south edge east
-of S2, from x = 88 to 338 um. Input, clock, reset and scan inputs are on the west edge,
+level filter. The placer puts the registers of the level-0 blend east of S0
+to S2, at x = 63 to 255 um, most of them in the southern half, and those of
+the level-0 weight below slice 5, at x = 294 to 358 um, on the way from the
+last slice to the collapse (place-weight). Input, clock, reset and scan inputs are on the west edge,
 outputs and scan outputs on the east edge, and no pin is on the north or
 south edge.
 
@@ -1298,13 +1300,15 @@ cells is about 10,750 cells.
      - low
      - not made
 
-The estimates add up to about 11,000 to 11,700 cells, 10.3% to 10.9% of the
-release netlist. The two changes that were made recover 8,529 cells (7.9%),
-1,436 registers and 1,269 um2 as measured, and the three that were not made
-about 2,300 cells by estimate. No
-stage merge fits the clock: merging any two stages of an evaluator or of the
-weighted product gives a stage of 1,030 to 1,450 ps at SS without wires,
-against stages of 420 to 810 ps today. The head and holding registers of the
+The two changes that were made recover 8,529 cells (7.9%), 1,436 registers
+and 1,269 um2 as measured, and the three that were not made about 2,280 cells
+by estimate, 10,809 cells in all, 10.1% of the release netlist and just above
+the 10% that the area recovery set as the bar for going on. Merging any two stages of an evaluator gives a stage of 1,030 to 1,450 ps at
+SS without wires, against stages of 420 to 810 ps today, so none fits the
+clock. The level-0 weight does 256 - a and a whole 13 x 9 product in one
+stage, which arrives at 823 ps without wires and 836 ps routed, so the two
+product stages of the old slices were one more than the clock needed. With
+the product gone from the slices, that merge saves nothing more. The head and holding registers of the
 wrappers stay, because the macro's read data is unknown after a cycle without
 an access and both slice macros have reads in consecutive slots.
 
