@@ -1351,6 +1351,13 @@ a reason from a sign-off or layout report, a review finding or a failing
 test, and its commit message must name that reason. You can list every
 change since the freeze with ``git log 81acd11.. -- rtl/``.
 
+Release 1.0.1 (2097d03) carries the frozen RTL. After it, the area recovery
+changed rtl/ twice, each time for a change that the analysis of the section
+"Area recovery" ranks: the shared level-0 blend (10237fa) and the level-0
+weight after the last slice (550a3b2). Both keep every port, clock, mode and
+macro, and the locked testbench checks that each output beat and its cycle
+are unchanged.
+
 Late kit release
 ----------------
 
