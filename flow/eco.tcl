@@ -87,6 +87,7 @@ proc unwire_touched {before} {
 
 set block [ord::get_db_block]
 set clock_name [get_name [lindex [all_clocks] 0]]
+set ::macro_lead_predictions {}
 set lead_corner $::env(SKEW_LEAD_CORNER)
 set trunk_names [lmap inst [$block getInsts] {
     if {[string match clock_trunk_* [$inst getName]]} { $inst getName } else continue
@@ -103,7 +104,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
             set leads_met 0
         }
     }
-    if {$leads_met && [worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+    if {$leads_met && [worst_slack -max] >= 0 && [worst_slack -min] >= $::env(ECO_HOLD_LEAST)} {
         puts "ECO: timing and macro leads met after [expr {$round - 1}] rounds"
         break
     }
@@ -113,7 +114,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     remove_fillers
 
     # Set the macro leads again, each aimed off by the error of its placement estimate against the extracted tree
-    # Leads set on estimates alone came out 9 to 26 ps at FF on the routed tree, against 15 to 25.
+    # Leads set on estimates alone came out 9 to 26 ps at FF on the routed tree, against 15 to 25. From the second
+    # round on, the error is taken against the lead that the last setting foretold for its chain, because the
+    # legalizer moves the chain's buffers after that estimate: in a full channel the lead then came out 4 to 6 ps
+    # above the aim in every round.
     if {!$leads_met} {
         set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
         estimate_parasitics -placement
@@ -122,6 +126,11 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         set offsets {}
         dict for {name lead} $extracted {
             set other [dict get $other_extracted $name]
+            if {[dict exists $::macro_lead_predictions $name]} {
+                lassign [dict get $::macro_lead_predictions $name] foretold other_foretold
+                dict set estimated $name $foretold
+                dict set other_estimated $name $other_foretold
+            }
             dict set offsets $name [list [expr {$lead - [dict get $estimated $name]}] \
                 [expr {$other - [dict get $other_estimated $name]}]]
             puts [format "ECO lead: %s leads by %.1f ps extracted, %.1f ps estimated (%.1f and %.1f ps at %s)" $name \

@@ -211,6 +211,7 @@ proc tune_macro_leads {clock_name corner stops {parasitics -placement} {offsets 
         if {$net in [list $source [tree_parent $source $stops]] && abs($lead - $target) <= $::env(CTS_MACRO_LEAD_TOLERANCE)
                 && $other <= $other_limit} {
             puts [format "Macro lead: %s leads %d registers by %.1f ps, kept" [$inst getName] [llength $times] $lead]
+            dict set ::macro_lead_predictions [$inst getName] [list $lead $other]
             continue
         }
 
@@ -268,6 +269,7 @@ proc tune_macro_leads {clock_name corner stops {parasitics -placement} {offsets 
         set other [expr {$other_registers - [clock_latency $clock_name $pin $other_corner]}]
         puts [format "Macro lead: %s leads %d registers by %.1f ps, %d stages from %s, %s (%.1f ps at %s)" \
             [$inst getName] [llength $times] $lead $stages [$source getName] [$master getName] $other $other_corner]
+        dict set ::macro_lead_predictions [$inst getName] [list $lead $other]
     }
     unset_disable_timing $idle
     return $changed
