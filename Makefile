@@ -264,14 +264,14 @@ signoff:
 	cat build/signoff/ltm.verdict build/signoff/ltm_eco.verdict; \
 	exit $$status
 
-# Further draws of the sign-off DRC windows on a built layout: the sign-off command checks 151 of the die's
-# 752 windows in a run, and --seed draws others. Each seed runs in its own folder, and the windows of all
+# Further draws of the sign-off DRC windows on a built layout: the sign-off command checks 148 of the die's
+# 736 windows in a run (151 of 752 on the outline of release 1.0.1), and --seed draws others. Each seed runs in its own folder, and the windows of all
 # draws in the build folder are then counted with those of the whole run in build/signoff/NAME.
 # NAME is ltm (frozen) or ltm_eco (ECO); run make signoff first.
 DRC_SEEDS = 1 2
 DRC_JOBS = 6
-DRC_DIE = 461.43 155.25
-DRC_WINDOWS = 151
+DRC_DIE = 453.33 152.55
+DRC_WINDOWS = 148
 drc-draws-%: FORCE
 	@[ -d build/signoff/$*/drc ] || { echo "drc-draws: no whole run in build/signoff/$*"; exit 1; }
 	@for seed in $(DRC_SEEDS); do \
