@@ -7,6 +7,11 @@ Its input stream, clocks, reset and scan inputs are on the west edge, its
 output stream and scan outputs on the east edge, and it takes its supply from
 straps on M9.
 
+This guide describes release 1.0.1, commit 2097d03, which you integrate. Its
+views, pin tables and macro tables are in that commit. Later commits hold the
+area recovery toward release 1.1, whose outline (453.330 x 152.550 um),
+timing and views differ and are not released.
+
 What is handed over
 -------------------
 

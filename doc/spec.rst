@@ -1268,7 +1268,7 @@ cells is about 10,750 cells.
      - 925 estimated, 770 measured
      - none
      - the unit's paths lie within the existing stage budget; placed at
-       +32.5 ps (place-blend)
+       +32.5 ps (area-blend)
      - made (area-blend)
    * - Selected Laplacians or expands passed down the chain, with the
        weighted product once at the end instead of in every slice
