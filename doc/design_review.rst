@@ -276,7 +276,8 @@ has been run on the current design, as recorded in runs/runs.rst.
    * - 22
      - The floorplan sizes the outline from the synthesized area, so the
        smaller netlist of the level-0 blend (16,103 um2 of cells against
-       16,873) gives a die of 456.57 x 153.63 um, 70,143 um2, below the
+       16,873) gives a die of 456.57 x 153.63 um, 70,143 um2, and the
+       level-0 weight 453.33 x 152.55 um, 69,155 um2, below the
        specification's outline of 70,900 to 72,400 um2. The sign-off's goals
        check fails on it, and the committed hand-off views no longer match.
      - medium
@@ -287,7 +288,8 @@ has been run on the current design, as recorded in runs/runs.rst.
        regenerated from the new layout. Release 1.0.1 keeps its outline.
      - ``signoff run signoff/ltm.toml --only placement,goals`` on the placed
        design, and the whole sign-off run of both configurations.
-     - open: listed in tb/pending (die_area_um2 70,143)
+     - open: listed in tb/pending (die_area_um2/min, 69,155 um2 in
+       recovery-2)
    * - 23
      - The specification did not follow the change. Its size section still
        gave four remap evaluators a slice, the floorplan did not place the
