@@ -10,9 +10,9 @@ run that covers it. Rows 1 to 11 come from the first review of the plan, rows
 nothing was run, rows 15 and 16 from the architecture that the
 specification gives, which changed the plan, row 17 from a testbench run
 with one-cycle resets, rows 22 and 23 from the review of the shared level-0
-blend and rows 24 to 26 from the review of the level-0 weight, each by a
-reviewer with no part in the change, who was given the requirements, the
-specification and the change. The column "Status" says what
+blend and rows 24 to 26 from the review of the level-0 weight. Each of these
+two reviews was made apart from the change, from the requirements, the
+specification and the change alone. The column "Status" says what
 has been run on the current design, as recorded in runs/runs.rst.
 
 .. list-table::
@@ -301,8 +301,8 @@ has been run on the current design, as recorded in runs/runs.rst.
        area recovery, the floorplan places the unit, slot P is the one in
        which the delayed register holds the pair, and a row P + 7 gives the
        weights from the pyramid's level-0 weight of slot P + 6.
-     - Reading of the specification against the RTL. The reviewer counted
-       the stages in the RTL and with a simulation probe: at W = 72, beat 0
+     - Reading of the specification against the RTL. The stages were counted
+       in the RTL and with a simulation probe: at W = 72, beat 0
        of output line 0 (l = 1280 = γ_1) is in the delayed register in slot
        (3, 7), and the blend's sum 277,760 = 256 x 1085 reaches slice 0 in
        slot (3, 16).
@@ -353,7 +353,9 @@ has been run on the current design, as recorded in runs/runs.rst.
      - medium
      - None yet. The check must tell the old frame's slots from the new
        ones by more than the line number. The data path is not at fault.
-     - The reviewer's width-change cases at K = 10 (not in the repository);
-       the bench runs only the workload at K = 10.
-     - open: the check fires on a legal case; no K = 10 run changes W
+     - ``tb/k10.sh switch64to128 switch72to128``, cases written by
+       tests/cases/gen_width_change.py. The sign-off bench runs no K = 10
+       case.
+     - open: both cases fail at the check (listed miss), on release 1.0.1
+       too
 
