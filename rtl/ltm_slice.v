@@ -1614,18 +1614,37 @@ module ltm_slice #(
     wire coarse_a_current = stage3_line <= tag_line;
     wire coarse_b_current = stage5_line <= tag_line;
 
+    // Height and width of the frame whose slots this slice holds. The
+    // configuration changes when the first slot of a new frame enters the
+    // first slice, so a later slice still holds a few drain slots of the
+    // previous frame under the new height and width.
+    reg  [14:0] held_height;
+    reg  [8:0]  held_slots;
+    wire [14:0] slot_height = frame_begins ? frame_height : held_height;
+    wire [8:0]  slot_slots = frame_begins ? line_slots : held_slots;
+    wire        own_geometry = (slot_height == frame_height) & (slot_slots == line_slots);
+
+    always @(posedge clk) begin
+        if (reset || (advance && frame_begins)) begin
+            held_height <= frame_height;
+            held_slots <= line_slots;
+        end
+    end
+
     // Each macro serves at most one stream in a slot, and no row is read
-    // before this frame has produced it
+    // before this frame has produced it. The row checks judge the slots seen
+    // under their own frame's height and width; a drain slot seen under the
+    // next frame's is left to the bench's comparison of every output beat.
     always @(posedge clk) begin
         if (reset_seen && !reset && advance) begin
             assert ($onehot0(memory_a_requests));
             assert ($onehot0(memory_b_requests));
-            assert (!(expand_read && expand_current) || ({1'b0, output_row[14:1]} < fine_rows));
-            assert (!(fine_read_level1 && fine_current) || ({1'b0, fine_pick_line[14:1]} < fine_rows));
-            assert (!(fine_read_level2 && fine_current) || ({2'b0, wide_pick_line[14:2]} < middle_rows));
-            assert (!(coarse_a_level1 && coarse_a_current) || ({2'b0, coarse_a_level1_row} < middle_rows));
-            assert (!(coarse_a_level2 && coarse_a_current) || ({3'b0, coarse_a_level2_row} < coarse_rows));
-            assert (!(coarse_b_level1 && coarse_b_current) || ({2'b0, coarse_b_level1_row} < middle_rows));
+            assert (!(expand_read && expand_current && own_geometry) || ({1'b0, output_row[14:1]} < fine_rows));
+            assert (!(fine_read_level1 && fine_current && own_geometry) || ({1'b0, fine_pick_line[14:1]} < fine_rows));
+            assert (!(fine_read_level2 && fine_current && own_geometry) || ({2'b0, wide_pick_line[14:2]} < middle_rows));
+            assert (!(coarse_a_level1 && coarse_a_current && own_geometry) || ({2'b0, coarse_a_level1_row} < middle_rows));
+            assert (!(coarse_a_level2 && coarse_a_current && own_geometry) || ({3'b0, coarse_a_level2_row} < coarse_rows));
+            assert (!(coarse_b_level1 && coarse_b_current && own_geometry) || ({2'b0, coarse_b_level1_row} < middle_rows));
         end
     end
 
