@@ -363,11 +363,19 @@ scan-shift: $(SCAN_NETLIST)
 xprop: $(XPROP_NETLIST)
 	tb/xprop/reset_xprop.sh --rtl $(RTL_LIST) --gates $(XPROP_NETLIST) --work build/xprop
 
+# Cases at REMAP_LEVELS = 10 in tests/cases/k10: the width changes take seconds, the workload about four minutes
+K10_WIDTH_CASES = switch64to128 switch72to128 switch128to64 switch128to72
+.PHONY: k10 k10-width
+k10-width:
+	tb/k10.sh $(K10_WIDTH_CASES)
+k10:
+	tb/k10.sh workload $(K10_WIDTH_CASES)
+
 # Continuous integration
 # Mutants joined once the bench passed. The record check compares the figures of these checks with
 # runs/signoff.csv, so that a new bench figure without its row fails here rather than in a release run.
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants,record
-CI_STEPS = ci-signoff ci-flow equiv early check-floorplan late-kit
+CI_STEPS = ci-signoff k10-width ci-flow equiv early check-floorplan late-kit
 ci-signoff:
 	$(call signoff_run,build/signoff/ci-bench,--only $(CI_SIGNOFF_CHECKS),SIGNOFF PARTIAL)
 ci-flow: $(PLACE_REPORTS) check-design

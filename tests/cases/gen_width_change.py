@@ -13,16 +13,22 @@ OUT = ROOT / "tests" / "cases" / "k10"
 
 
 def main():
-    # Write a narrow frame with padding slots and then a wider one, for each narrow width
-    for first_width in (64, 72):
+    # Write a narrow, short frame with padding slots and then a wider, taller one, for each narrow width, and the
+    # same two frames the other way round, where the drain of the first frame meets a smaller height and width
+    plans = []
+    for narrow in (64, 72):
+        plans.append(("switch%dto128" % narrow, [(narrow, 64), (128, 80)], 900))
+    for narrow in (64, 72):
+        plans.append(("switch128to%d" % narrow, [(128, 80), (narrow, 64)], 910))
+    for name, frames, seed in plans:
         events = []
-        for index, (width, height) in enumerate([(first_width, 64), (128, 80)]):
+        for index, (width, height) in enumerate(frames):
             registers = gen_cases.settings(COUNT, width, height, gen_cases.strong_curve())
-            lines = gen_cases.frame_lines(gen_cases.natural(width, height, 900 + index))
+            lines = gen_cases.frame_lines(gen_cases.natural(width, height, seed + index))
             events += gen_cases.packet(registers, COUNT) + gen_cases.flatten(lines)
-        name = "switch%dto128" % first_width
         folder = OUT / name
-        gen_cases.write_case(folder, name, COUNT, events, "frame at W=%d, then W=128" % first_width)
+        description = "frame at W=%d, H=%d, then W=%d, H=%d" % (frames[0] + frames[1])
+        gen_cases.write_case(folder, name, COUNT, events, description)
 
         # Name this script as the generator
         case = folder / "case.txt"
