@@ -351,11 +351,20 @@ has been run on the current design, as recorded in runs/runs.rst.
        32 rows are stored. The same holds for the RTL of release 1.0.1. With
        the assertions off, the output of three such cases equals the model's.
      - medium
-     - None yet. The check must tell the old frame's slots from the new
-       ones by more than the line number. The data path is not at fault.
-     - ``tb/k10.sh switch64to128 switch72to128``, cases written by
+     - The check keeps the height and width of the frame whose slots the
+       slice holds, taken at that frame's first slot, and judges row reads
+       only in slots seen under that frame's height and width. A drain slot
+       seen under the next frame's is left to the bench's comparison of
+       every output beat. A debug run of the four cases (a print added to a
+       copy of the RTL, not committed) listed those slots: the last k + 2
+       drain slots in slice k, 2 to 11, each with its stage-6 tag at line
+       H + 3 or later, past the line H + 2 that feeds the frame's last
+       output row. The data path is not changed; the synthesized netlist is
+       byte for byte the one before.
+     - ``make k10-width`` (part of ``make ci``): switch64to128,
+       switch72to128, and the reverse switch128to64 and switch128to72
+       (W = 128, H = 80, then W = 64 or 72, H = 64), written by
        tests/cases/gen_width_change.py. The sign-off bench runs no K = 10
        case.
-     - open: both cases fail at the check (listed miss), on release 1.0.1
-       too
+     - fixed: 4 passed, 0 failed, and the K = 10 workload passes
 
