@@ -55,8 +55,8 @@ load_ff = 10
 figure = "bench_line_cycles"
 max = 256
 
-# outline at the 52% starting utilization of the frozen netlist (REMAP_LEVELS = 6, 459.3 x 153.1 um core)
+# outline at the 52% starting utilization of the area-recovered netlist (REMAP_LEVELS = 6, 453.33 x 152.55 um die)
 [[goal]]
 figure = "die_area_um2"
-min = 70900
-max = 72400
+min = 68450
+max = 69850
