@@ -11,3 +11,7 @@ SIM4_RUN = tools/sim4.sh
 
 # Equivalence proof of one mutant of the RTL against the RTL
 MUTANT_PROOF_RUN = tools/mutant_proof.sh
+
+# Extraction of routed wires for the timing ECOs and the skew report, in the tool that the sign-off extracts with
+# (tools/README.rst says why the router's own extraction does not serve)
+EXTRACT_RUN = openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl
