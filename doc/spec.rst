@@ -1388,24 +1388,19 @@ The ECO times the layout at both corners with the late Liberty files and
 the late extraction rules, replaces any withdrawn cell by the weakest member
 of its family and threshold that stays, repairs slew and capacitance, hold
 and then setup, moves no cell that it does not need to, and routes the
-touched nets again. Hold is aimed 10 ps past the edge at the fast corner on
-the flow's extraction. The sign-off command read the frozen layout of
-release 1.0.1's hold about 3 ps below the flow's figure, and flat timing at
-the chip's top reads a block's hold 4 to 6 ps lower again, so a margin of
-2.4 ps (that layout's hold at FF) is too thin to hand over.
+touched nets again. Hold is aimed 10 ps past the edge at the fast corner and
+must end at least 8 ps past it, as the sign-off reads it: flat timing at the
+chip's top reads a block's hold 4 to 6 ps lower again, so a thinner margin is
+not handed over.
 
-On the smaller layout of the area recovery this aim does not hold. The
-frozen ECO leaves hold at +10.2 ps at FF on the flow's extraction, so the late
-kit ECO changes nothing, and the sign-off command reads +3.4 ps on the frozen
-database and +3.3 ps on the ECO database (recovery-2, recovery-3). The worst
-path is a scan-in path in mode func, from slice 0's coarse_sample[9] to the
-SI pin of a register in the level-0 blend, whose capture clock arrives 33.9 ps
-after the launch clock once the common path's pessimism is taken off; a
-session of the flow that reads the extracted wires
-at both corners, once or once a corner, gives it +10.3 ps, 6.9 ps above the
-sign-off's figure. Both figures already hold the SDC's 8 ps of hold
-uncertainty. Before a release of the smaller layout, the hold aim must be
-set against the sign-off's figure rather than the flow's.
+Both ECOs, the frozen one and this one, judge their rounds on the sign-off's
+extraction: the routed layout is extracted by OpenROAD's OpenRCX with the
+kit's cut resistances, as the sign-off does (flow/extract.tcl), and the SPEF
+is read back. The place-and-route tool's own extraction read the worst hold
+path of the area-recovered layout 6.9 ps above the sign-off (+10.3 against
++3.4 ps at FF), since it gives the deep clock branches of the level-0 blend
+less delay; the gap differs from path to path (run hold-gap), so no fixed
+offset could stand in for it.
 
 The outline, pins, macro placement and power grid of the ECO layout must be
 equal to the frozen layout's, and at most 5% of its instances may change.

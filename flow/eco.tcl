@@ -27,14 +27,12 @@ foreach pattern [concat $barred $::env(BARRED_CELLS) SDFH*] {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Extract the routed wires and time them at both corners
-# One extraction serves both corners, since the rules describe a single wire corner.
+# Extract the routed wires as the sign-off does and time them at both corners
+# One extraction serves both corners, since the rules describe a single wire corner. Between placement and routing
+# in a round, moved cells overlap their neighbours' wires, which this extraction reads as drawn.
+source [file join [file dirname [info script]] parasitics.tcl]
 proc extract_routed {args} {
-    set spef [file rootname $::env(STAGE_DB)].spef
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$args
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
+    read_extracted $::env(PLATFORM_DIR)/setRC.tcl $::env(PLATFORM_DIR)/rcx_patterns.rules [file rootname $::env(STAGE_DB)]_extract
 }
 
 proc report_timing_summary {when} {

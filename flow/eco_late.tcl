@@ -55,13 +55,10 @@ foreach inst [$block getInsts] {
 }
 puts "ECO late: $replaced withdrawn cells replaced"
 
-# Extract the routed wires with the late rules, and time them at both corners
+# Extract the routed wires with the late rules as the sign-off does, and time them at both corners
+source [file join [file dirname [info script]] parasitics.tcl]
 proc extract_routed {args} {
-    set spef [file rootname $::env(STAGE_DB)].spef
-    extract_parasitics -ext_model_file $::env(LATE_RULES) {*}$args
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
+    read_extracted $::env(LATE_RC) $::env(LATE_RULES) [file rootname $::env(STAGE_DB)]_extract
 }
 
 proc report_timing_summary {when} {

@@ -81,7 +81,8 @@ $(HANDOFF_DIR)/%/$(TOP)_pg.v: $(HANDOFF_DIR)/%/logs/netlist_pg.sum
 
 # Extracted wires, one file for the one model of the rules
 $(HANDOFF_DIR)/%/logs/spef.sum: FORCE
-	$(call handoff_stamp,$(foreach input,DB RC RULES,$(call handoff_input,$*,$(input))) flow/handoff.tcl,)
+	$(call handoff_stamp,$(foreach input,DB RC RULES,$(call handoff_input,$*,$(input))) flow/handoff.tcl flow/parasitics.tcl \
+	    flow/extract.tcl $(EXTRACT_LEFS),EXTRACT_RUN)
 $(HANDOFF_DIR)/%/$(TOP).spef: $(HANDOFF_DIR)/%/logs/spef.sum
 	$(call handoff_session,spef)
 

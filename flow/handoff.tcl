@@ -204,11 +204,10 @@ switch $view {
         if {$models != 1} {
             error "$::env(HANDOFF_RULES) holds $models extraction models, this flow expects one"
         }
+        # Extract as the sign-off does
         read_db $::env(HANDOFF_DB)
-        source $::env(HANDOFF_RC)
-        define_process_corner -ext_model_index 0 rules
-        extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
-        write_spef $out
+        source [file join [file dirname [info script]] parasitics.tcl]
+        extract_signoff $::env(HANDOFF_RC) $::env(HANDOFF_RULES) [file rootname $out]_extract $out
     }
 
     liberty {

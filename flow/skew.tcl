@@ -39,12 +39,9 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    # Pass the extraction to the timer through a SPEF file, because extract_parasitics alone may leave timing without wires
-    set spef [file rootname $::env(SKEW_DB)]_skew_$corner.spef
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
+    # Extract as the sign-off does
+    source [file join [file dirname [info script]] parasitics.tcl]
+    read_extracted $rc $rules [file rootname $::env(SKEW_DB)]_skew_$corner
 } else {
     estimate_parasitics -placement
 }
