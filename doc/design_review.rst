@@ -12,7 +12,8 @@ specification gives, which changed the plan, row 17 from a testbench run
 with one-cycle resets, rows 22 and 23 from the review of the shared level-0
 blend and rows 24 to 26 from the review of the level-0 weight. Each of these
 two reviews was made apart from the change, from the requirements, the
-specification and the change alone. The column "Status" says what
+specification and the change alone. Row 27 comes from a comparison of the
+flow's hold figures with the sign-off's on the area-recovered layout. The column "Status" says what
 has been run on the current design, as recorded in runs/runs.rst.
 
 .. list-table::
@@ -369,4 +370,20 @@ has been run on the current design, as recorded in runs/runs.rst.
        tests/cases/gen_width_change.py. The sign-off bench runs no K = 10
        case.
      - fixed: 4 passed, 0 failed, and the K = 10 workload passes
-
+   * - 27
+     - On the area-recovered layout the flow read the worst hold path at FF
+       6.9 ps above the sign-off (+10.3 against +3.4 ps, slice 0's
+       coarse_sample[9] into the level-0 blend), so both ECOs judged hold
+       met where the sign-off left +3.4 ps, below the specification's 8 ps.
+       The flow's extraction gave the deep clock branches of the level-0
+       blend up to 10.9 ps less delay; the gap differs from path to path.
+     - high
+     - The frozen ECO, the late kit ECO, the skew report and the hand-off
+       SPEF extract the routed layout as the sign-off does, with OpenRCX and
+       the kit's cut resistances (flow/extract.tcl, flow/parasitics.tcl), and
+       judge hold on that reading.
+     - Run hold-gap: the five worst paths timed with both extractions in one
+       session each; flow/extract.tcl writes the sign-off's SPEF byte for
+       byte. The whole sign-off run closure-1.1.
+     - fixed: hold at FF +9.4 ps (frozen) and +10.2 ps (ECO) at sign-off
+       in closure-1.1, against +3.4 and +3.3 ps in recovery-3

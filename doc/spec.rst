@@ -1358,6 +1358,12 @@ weight after the last slice (550a3b2). Both keep every port, clock, mode and
 macro, and the locked testbench checks that each output beat and its cycle
 are unchanged.
 
+The RTL is frozen again at the area recovery for release 1.1. Since 550a3b2
+the only change to rtl/ is 643fbaf, which fixes the slice's row checks
+(design review row 26) and leaves the netlist unchanged. A later change
+needs a reason as above and must keep the outline inside the
+specification's die area goal of 68,450 to 69,850 um2.
+
 Late kit release
 ----------------
 
