@@ -613,9 +613,11 @@ the figures above, in plain words:
   section "What rests on the SRAM models").
 - DRC: the sign-off DRC covered 148 of the die's 736 windows on each layout,
   as the sign-off command draws them. On each layout it did not judge 68,908
-  markers in 12 rules that stock blocks break too. The other windows were
-  not checked, so an abutment or a window outside these may still break a
-  rule.
+  markers in 12 rules that stock blocks break too. Six further draws of the
+  DRC alone on the frozen layout, whose DEF the ECO database shares, found
+  no judged marker and bring the windows checked to 424 of 736
+  (drc-draws-1.1). The other windows were not checked, so an abutment or a
+  window outside these may still break a rule.
 - Frozen check: in the ECO configuration the sign-off command's frozen
   check and the goal eco_changed_pct stay open, because the command stops on
   an ECO that changes nothing. flow/check_eco.py stands in for them (section
