@@ -267,14 +267,18 @@ signoff:
 
 # Further draws of the sign-off DRC windows on a built layout: the sign-off command checks 148 of the die's
 # 736 windows in a run (151 of 752 on the outline of release 1.0.1), and --seed draws others. Each seed runs in its own folder, and the windows of all
-# draws in the build folder are then counted with those of the whole run in build/signoff/NAME.
+# draws in the build folder are then counted with those of the whole run in build/signoff/NAME and drawn over the
+# floorplan of the layout in build/signoff/drc-windows-NAME.png.
 # NAME is ltm (frozen) or ltm_eco (ECO); run make signoff first.
 DRC_SEEDS = 1 2
 DRC_JOBS = 6
 DRC_DIE = 453.33 152.55
 DRC_WINDOWS = 148
+DRC_DEF_ltm = $(FLOW)/6_final.def
+DRC_DEF_ltm_eco = $(ECO)/eco.def
 drc-draws-%: FORCE
 	@[ -d build/signoff/$*/drc ] || { echo "drc-draws: no whole run in build/signoff/$*"; exit 1; }
+	@[ -n "$(DRC_DEF_$*)" ] && [ -f "$(DRC_DEF_$*)" ] || { echo "drc-draws: no layout DEF for $* ($(DRC_DEF_$*))"; exit 1; }
 	@for seed in $(DRC_SEEDS); do \
 	    out=build/signoff/drc-$*-$$seed; \
 	    signoff run signoff/$*.toml -j $(DRC_JOBS) --only drc --seed $$seed --out $$out > $$out.log 2>&1; \
@@ -284,6 +288,8 @@ drc-draws-%: FORCE
 	python3 tests/cases/drc_windows_bad.py
 	python3 flow/drc_windows.py --die $(DRC_DIE) --expect $(DRC_WINDOWS) build/signoff/$*/drc \
 	    $$(ls -d build/signoff/drc-$*-*/drc | sort -t- -k3 -n)
+	python3 flow/drc_windows.py --die $(DRC_DIE) --expect $(DRC_WINDOWS) --lef $(MACRO_LEFS) --def $(DRC_DEF_$*) \
+	    --picture build/signoff/drc-windows-$*.png build/signoff/$*/drc $$(ls -d build/signoff/drc-$*-*/drc | sort -t- -k3 -n)
 
 # Reports at the slow corner, one for each mode
 $(PLACE_REPORTS:.rpt=.sum): $(FLOW)/place_%.sum: $(FLOW)/4_place.odb FORCE
