@@ -25,6 +25,7 @@ unexport stamp stage cell_libs rtl_entries
 
 include flow/tables.mk
 include flow/handoff.mk
+include flow/power.mk
 include tb/mutants/mutants.mk
 
 .PHONY: synth floorplan place cts grt route flow gds picture layout check-design check-floorplan check-final skew \
