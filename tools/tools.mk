@@ -15,3 +15,6 @@ MUTANT_PROOF_RUN = tools/mutant_proof.sh
 # Extraction of routed wires for the timing ECOs and the skew report, in the tool that the sign-off extracts with
 # (tools/README.rst says why the router's own extraction does not serve)
 EXTRACT_RUN = openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl
+
+# Hold of an ECO round at the fast corner, timed in the tool that the sign-off times with
+JUDGE_RUN = openroad -no_splash -no_init -threads 4 -exit flow/hold_judge.tcl
