@@ -123,7 +123,7 @@ $(FLOW)/7_route.odb: $(FLOW)/7_route.sum
 # Timing ECO on the extracted wires of the routed layout
 $(FLOW)/8_eco.sum: $(FLOW)/7_route.odb FORCE
 	$(call stamp,$< $(SDC) $(WITHDRAWN_LIST) flow/eco.tcl flow/even_sites.tcl flow/macro_registers.tcl flow/read_constraints.tcl \
-	    flow/parasitics.tcl flow/extract.tcl $(EXTRACT_LEFS) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(ECO_VARS) $(CTS_VARS) BARRED_CELLS EXTRACT_RUN)
+	    flow/parasitics.tcl flow/extract.tcl flow/hold_judge.tcl $(EXTRACT_LEFS) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(ECO_VARS) $(CTS_VARS) BARRED_CELLS EXTRACT_RUN JUDGE_RUN)
 $(FLOW)/8_eco.odb: $(FLOW)/8_eco.sum
 	$(call stage,$(FLOW)/7_route.odb,eco.tcl)
 	@grep -h "^ECO\|^worst slack\|^tns" $(@:.odb=.log)
@@ -171,7 +171,7 @@ check-late-kit: $(LATE_WITHDRAWN) $(FLOW)/8_eco.odb
 ECO = build/eco
 $(ECO)/eco.sum: $(FLOW)/8_eco.odb $(LATE_WITHDRAWN) FORCE
 	$(call stamp,$(FLOW)/8_eco.odb $(LATE_WITHDRAWN) $(LATE_RC) $(LATE_RULES) $(LATE_SLOW_LIBS) $(LATE_FAST_LIBS) $(SDC) \
-	    flow/eco_late.tcl flow/even_sites.tcl flow/read_constraints.tcl flow/parasitics.tcl flow/extract.tcl $(EXTRACT_LEFS),$(LATE_ECO_VARS) BARRED_CELLS EXTRACT_RUN)
+	    flow/eco_late.tcl flow/even_sites.tcl flow/read_constraints.tcl flow/parasitics.tcl flow/extract.tcl flow/hold_judge.tcl $(EXTRACT_LEFS),$(LATE_ECO_VARS) BARRED_CELLS EXTRACT_RUN JUDGE_RUN)
 $(ECO)/eco.odb: $(ECO)/eco.sum
 	@echo "stage $(@F)"
 	@cp $(FLOW)/8_eco.odb $(ECO)/frozen.odb

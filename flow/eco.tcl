@@ -91,7 +91,7 @@ set trunk_names [lmap inst [$block getInsts] {
     if {[string match clock_trunk_* [$inst getName]]} { $inst getName } else continue
 }]
 set other_corner [expr {$lead_corner eq "fast" ? "slow" : "fast"}]
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     # Stop once timing and the macro leads are met on the extracted wires
     set extracted [macro_leads $clock_name $lead_corner]
     set other_extracted [macro_leads $clock_name $other_corner]
@@ -102,8 +102,22 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
             set leads_met 0
         }
     }
-    if {$leads_met && [worst_slack -max] >= 0 && [worst_slack -min] >= $::env(ECO_HOLD_LEAST)} {
+    # Judge hold by the sign-off's timer too, and aim the round's hold repair higher by what that timer reads less
+    set judged [judge_hold [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] [file rootname $::env(STAGE_DB)]_extract]
+    set hold_gap [expr {max(0.0, [worst_slack -min] - $judged)}]
+    if {$leads_met && [worst_slack -max] >= 0 && [worst_slack -min] >= $::env(ECO_HOLD_LEAST)
+            && $judged >= $::env(ECO_HOLD_LEAST)} {
         puts "ECO: timing and macro leads met after [expr {$round - 1}] rounds"
+        break
+    }
+
+    # Stop after the last round, and fail where a limit of the specification is missed, not only the aim
+    if {$round > $::env(ECO_ROUNDS)} {
+        puts [format "ECO: not met after %d rounds, setup %.1f ps, hold %.1f ps (%.1f ps by the sign-off's timer)" \
+            $::env(ECO_ROUNDS) [worst_slack -max] [worst_slack -min] $judged]
+        if {!$leads_met || [worst_slack -max] < 0 || $judged < $::env(ECO_HOLD_FLOOR)} {
+            error "ECO: the macro leads, setup or hold at the fast corner miss the specification's limits"
+        }
         break
     }
 
@@ -136,13 +150,16 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         }
         tune_macro_leads $clock_name $lead_corner $trunk_names -placement $offsets
 
-        # Moved cells now overlap the wires of their neighbours, which the extraction must accept until the nets
-        # are routed again. Nets of new cells keep their placement estimates until then.
-        extract_routed -allow_connection_faults
+        # Moved cells lie over the old wires of their nets, and the extraction stops on such a short. Legalize them
+        # and take the wires off their nets first, which leaves those nets without wires until the round routes them.
+        legalize_on_even_sites
+        unwire_touched $before
+        extract_routed
     }
 
     # Repair hold, then setup, on the extracted wires
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -hold_missed_only
+    repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN) + $hold_gap}] -setup_margin $::env(ECO_SETUP_MARGIN) \
+        -hold_missed_only
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     legalize_on_even_sites
     unwire_touched $before

@@ -126,9 +126,14 @@ proc unwire_touched {before} {
 set frozen_cells [note_cells]
 for {set round 1} {$round <= $::env(LATE_ECO_ROUNDS) + 1} {incr round} {
     set violations [electrical_violations]
-    set met [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= $::env(LATE_ECO_HOLD_LEAST) && $violations == 0}]
-    puts [format "ECO late: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
-        [worst_slack -max] [worst_slack -min] $violations]
+
+    # Judge hold by the sign-off's timer too, and aim the round's hold repair higher by what that timer reads less
+    set judged [judge_hold [concat $::env(LATE_FAST_LIBS) $::env(MACRO_LIBS)] [file rootname $::env(STAGE_DB)]_extract]
+    set hold_gap [expr {max(0.0, [worst_slack -min] - $judged)}]
+    set met [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= $::env(LATE_ECO_HOLD_LEAST)
+        && $judged >= $::env(LATE_ECO_HOLD_LEAST) && $violations == 0}]
+    puts [format "ECO late: setup %.1f ps, hold %.1f ps (%.1f ps by the sign-off's timer), %d slew and capacitance violations" \
+        [worst_slack -max] [worst_slack -min] $judged $violations]
     if {$met} {
         puts "ECO late: timing met after [expr {$round - 1}] rounds"
         break
@@ -147,8 +152,8 @@ for {set round 1} {$round <= $::env(LATE_ECO_ROUNDS) + 1} {incr round} {
     if {$violations} {
         repair_design
     }
-    repair_timing -hold -hold_margin $::env(LATE_ECO_HOLD_MARGIN) -setup_margin $::env(LATE_ECO_SETUP_MARGIN) \
-        -hold_missed_only -skip_cell_moves -skip_placing_again
+    repair_timing -hold -hold_margin [expr {$::env(LATE_ECO_HOLD_MARGIN) + $hold_gap}] \
+        -setup_margin $::env(LATE_ECO_SETUP_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again
     if {[worst_slack -max] < $::env(LATE_ECO_SETUP_MARGIN)} {
         repair_timing -setup -setup_margin $::env(LATE_ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
     }

@@ -31,5 +31,30 @@ proc extract_signoff {rc rules base spef} {
 proc read_extracted {rc rules base} {
     extract_signoff $rc $rules $base $base.spef
     read_spef $base.spef
-    file delete $base.spef
 }
+
+# Time hold at the fast corner on the wires just extracted into base.spef, in a session of the sign-off's timer
+# (JUDGE_RUN), and return the worst slack; the layout is written to base_judge.def for it
+proc judge_hold {libs base} {
+    set def ${base}_judge.def
+    set log ${base}_judge.log
+    write_def $def
+    set ::env(JUDGE_DEF) $def
+    set ::env(JUDGE_SPEF) $base.spef
+    set ::env(JUDGE_LIBS) $libs
+    set start [clock seconds]
+    if {[catch {exec {*}$::env(JUDGE_RUN) > $log 2>@1} message]} {
+        error "hold judge on $def failed: $message (see $log)"
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^hold judge: worst (\S+) ps at (\S+)$} $text -> worst endpoint] || ![string is double -strict $worst]} {
+        error "hold judge on $def printed no worst hold slack (see $log)"
+    }
+    puts [format "hold judge: %.2f ps at %s, read in %d s by the sign-off's timer" $worst $endpoint \
+        [expr {[clock seconds] - $start}]]
+    file delete $def
+    return $worst
+}
+
