@@ -15,6 +15,8 @@ module ltm_sram_256x64 (
 );
 
     wire request_clock;
+    wire word_clock;
+    wire macro_clock;
     wire head_clock;
     wire hold_clock;
     wire due_clock;
@@ -48,6 +50,19 @@ module ltm_sram_256x64 (
         end else begin
             request_held <= request;
         end
+    end
+
+    // Write flag, address and write data load only in a slot with a request,
+    // so the macro's inputs stay still while ce_in is low. The macro reads
+    // them only in the cycle after such a slot, with ce_in high.
+    ltm_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (advance & request),
+        .scan_en     (scan_en),
+        .gated_clock (word_clock)
+    );
+
+    always @(posedge word_clock) begin
         write_held <= write;
         address_held <= address;
         data_held <= write_data;
@@ -61,13 +76,24 @@ module ltm_sram_256x64 (
         read_served <= enable_held & ~write_held & ~reset;
     end
 
+    // Hold ce_in low in test mode also while the scan chains load enable_held
+    wire macro_enable = enable_held & ~test_mode;
+
+    // The macro's clock runs only in the cycles with ce_in high
+    ltm_clock_gate u_macro_gate (
+        .clk         (clk),
+        .enable      (macro_enable),
+        .scan_en     (scan_en),
+        .gated_clock (macro_clock)
+    );
+
     fakeram_256x64 u_macro (
         .rd_out  (macro_word),
         .addr_in (address_held),
         .we_in   (write_held),
         .wd_in   (data_held),
-        .clk     (clk),
-        .ce_in   (enable_held)
+        .clk     (macro_clock),
+        .ce_in   (macro_enable)
     );
 
     // Track the slot in which each word is due
