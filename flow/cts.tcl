@@ -131,9 +131,24 @@ set tree_root $net
 puts [format "Clock tree: trunk of %d %s over %.0f um to (%.1f, %.1f)" $stages $::env(CTS_TRUNK_BUFFER) $length \
     [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
 
-# Legalize the mux, the port buffers and the trunk, then keep them out of repair's hands
+# Put each macro's clock gate at the macro's clock pin
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set gate [macro_clock_gate $inst]
+    if {$gate eq ""} continue
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    set gate_y [expr {min($pin_y, [$core yMax] - $row_height)}]
+    $gate setLocation [expr {round($pin_x)}] [expr {[$core yMin] + (($gate_y - [$core yMin]) / $row_height) * $row_height}]
+    $gate setPlacementStatus PLACED
+}
+
+# Legalize the mux, the port buffers, the trunk and the macros' clock gates, then keep them out of repair's hands
 detailed_placement
-set_dont_touch [lmap inst [concat [list $mux] $port_buffers $trunk] { $inst getName }]
+set macro_gates [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [macro_clock_gate $inst] ne ""} { macro_clock_gate $inst } else continue
+}]
+set_dont_touch [lmap inst [concat [list $mux] $port_buffers $trunk $macro_gates] { $inst getName }]
 
 # Build the gated branches, then the tree from the trunk's end
 # The builder balances a gated branch only against the time already standing behind its gate, so the branches go first.
@@ -156,10 +171,18 @@ proc gate_depth {inst} {
     }
     return $depth
 }
+# A gate in front of a macro drives the macro's clock pin alone, with no tree behind it: it stays at the pin, and the
+# macro lead below sets the chain that feeds it.
 set gated_by_depth {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        dict lappend gated_by_depth [gate_depth $inst] [[[$inst findITerm GCLK] getNet] getName]
+        set gated [[$inst findITerm GCLK] getNet]
+        set sinks [lmap term [$gated getITerms] { if {[$term isInputSignal]} { set term } else continue }]
+        if {[llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+            $gated setSigType CLOCK
+            continue
+        }
+        dict lappend gated_by_depth [gate_depth $inst] [$gated getName]
     }
 }
 set cts_options [list -buf_list $::env(CTS_TREE_BUFFERS) -root_buf [lindex $::env(CTS_TREE_BUFFERS) 0] -max_skew $::env(CTS_MAX_SKEW)]

@@ -135,6 +135,45 @@ proc set_clock_chain {input source buffers prefix} {
     $source setDoNotTouch $source_kept
 }
 
+# Clock gate in front of a macro's clock pin, or nothing where the pin hangs on the tree directly
+proc macro_clock_gate {macro} {
+    set net [[$macro findITerm clk] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return ""
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+        return $driver
+    }
+    return ""
+}
+
+# Give a macro's clock gate a leaf buffer of its own, driven from the tree net that its clock input shared with
+# registers, and return the gate's new clock net
+proc split_gate_leaf {gate name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster [lindex $::env(CTS_LEAF_BUFFERS) 0]]
+    set input [$gate findITerm CLK]
+    set shared [$input getNet]
+    set kept [$shared isDoNotTouch]
+    set gate_kept [$gate isDoNotTouch]
+    $shared setDoNotTouch 0
+    $gate setDoNotTouch 0
+    set buffer [odb::dbInst_create $block $master $name]
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $input disconnect
+    [$buffer findITerm A] connect $shared
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    $shared setDoNotTouch $kept
+    $gate setDoNotTouch $gate_kept
+    return $net
+}
+
 # Clock each macro ahead of its interface registers by CTS_MACRO_LEAD at the lead corner
 # The macros need 50 ps of hold on every input. Each macro's leaf buffer stands at the macro clock pin and is driven
 # from the tree net that feeds its interface registers' clock gate, or from the net one buffer above it where that falls
@@ -191,13 +230,24 @@ proc tune_macro_leads {clock_name corner stops {parasitics -placement} {offsets 
         set source [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $sources] 0]]
 
         # Find the leaf buffer and the net that its chain starts from
-        set leaf_net [[$inst findITerm clk] getNet]
+        # Where a clock gate stands in front of the macro, the leaf drives the gate's clock input, and the tree
+        # builder may have put that input on a leaf net of registers: it then gets a leaf of its own.
+        set gate [macro_clock_gate $inst]
+        if {$gate ne ""} {
+            $gate setDoNotTouch 0
+        }
+        set clock_input [expr {$gate eq "" ? [$inst findITerm clk] : [$gate findITerm CLK]}]
+        set leaf_net [$clock_input getNet]
+        set prefix "clock_lead_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+        if {$gate ne "" && [llength [$leaf_net getITerms]] != 2} {
+            set leaf_net [split_gate_leaf $gate "clock_leaf_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"]
+            puts "Macro lead: [$inst getName] gets a leaf of its own for its clock gate [$gate getName]"
+        }
         if {[llength [$leaf_net getITerms]] != 2} {
             error "[$inst getName] shares its leaf net [$leaf_net getName]"
         }
         set leaf [[$leaf_net getFirstOutput] getInst]
         set input [$leaf findITerm A]
-        set prefix "clock_lead_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
         set net [$input getNet]
         set stages 1
         while {[$net getFirstOutput] ne "NULL" && [string match ${prefix}_* [[[$net getFirstOutput] getInst] getName]]} {
@@ -211,6 +261,9 @@ proc tune_macro_leads {clock_name corner stops {parasitics -placement} {offsets 
         if {$net in [list $source [tree_parent $source $stops]] && abs($lead - $target) <= $::env(CTS_MACRO_LEAD_TOLERANCE)
                 && $other <= $other_limit} {
             puts [format "Macro lead: %s leads %d registers by %.1f ps, kept" [$inst getName] [llength $times] $lead]
+            if {$gate ne ""} {
+                $gate setDoNotTouch 1
+            }
             dict set ::macro_lead_predictions [$inst getName] [list $lead $other]
             continue
         }
@@ -221,6 +274,12 @@ proc tune_macro_leads {clock_name corner stops {parasitics -placement} {offsets 
         set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
         set leaf_y [expr {min($pin_y, [$core yMax] - $row_height)}]
         $leaf setLocation [expr {round($pin_x)}] [expr {[$core yMin] + (($leaf_y - [$core yMin]) / $row_height) * $row_height}]
+        # Put the gate one row beside the leaf, on the side away from the core's edge
+        if {$gate ne ""} {
+            set gate_row [expr {[$core yMin] + (($leaf_y - [$core yMin]) / $row_height) * $row_height}]
+            set gate_row [expr {$gate_row + $row_height < [$core yMax] - $row_height ? $gate_row + $row_height : $gate_row - $row_height}]
+            $gate setLocation [expr {round($pin_x)}] $gate_row
+        }
 
         # Try each chain length and size, and keep the one nearest the target
         # The chain has two stages at least, so that no unbuffered wire runs from the source to the macro. A longer
@@ -229,31 +288,54 @@ proc tune_macro_leads {clock_name corner stops {parasitics -placement} {offsets 
             $tree_net setDoNotTouch 0
         }
         $leaf setDoNotTouch 0
+        if {$gate ne ""} {
+            $gate setDoNotTouch 0
+        }
         set best {}
-        foreach start [list $source [tree_parent $source $stops]] {
+        # A gate in front of the macro adds its delay to the chain, which may call for a start two tree levels above
+        # the registers' gate and for a faster gate cell.
+        set first_stage 2
+        set starts [list $source [tree_parent $source $stops]]
+        set gate_sizes [list ""]
+        if {$gate ne ""} {
+            if {[lindex $starts end] ne ""} {
+                lappend starts [tree_parent [lindex $starts end] $stops]
+            }
+            set gate_sizes [lmap name $::env(CTS_MACRO_GATES) { $db findMaster $name }]
+        }
+        foreach start $starts {
             if {$start eq ""} continue
             $start setDoNotTouch 0
-            for {set stages 2} {$stages <= $::env(CTS_MACRO_LEAD_STAGES)} {incr stages} {
+            for {set stages $first_stage} {$stages <= $::env(CTS_MACRO_LEAD_STAGES)} {incr stages} {
                 set_clock_chain $input $start [expr {$stages - 1}] $prefix
                 estimate_parasitics $parasitics
                 set most -1e9
-                foreach master $sizes {
-                    $leaf swapMaster $master
-                    set trial [expr {$registers - [clock_latency $clock_name $pin $corner]}]
-                    set other [expr {$other_registers - [clock_latency $clock_name $pin $other_corner]}]
-                    set cost [expr {abs($trial - $target) + max(0.0, $other - $other_limit)}]
-                    set most [expr {max($most, $trial)}]
-                    if {![llength $best] || $cost < [lindex $best 4]} {
-                        set best [list $start $stages $master $trial $cost]
+                foreach gate_master $gate_sizes {
+                    if {$gate_master ne ""} {
+                        $gate swapMaster $gate_master
+                    }
+                    foreach master $sizes {
+                        $leaf swapMaster $master
+                        set trial [expr {$registers - [clock_latency $clock_name $pin $corner]}]
+                        set other [expr {$other_registers - [clock_latency $clock_name $pin $other_corner]}]
+                        set cost [expr {abs($trial - $target) + max(0.0, $other - $other_limit)}]
+                        set most [expr {max($most, $trial)}]
+                        if {![llength $best] || $cost < [lindex $best 4]} {
+                            set best [list $start $stages $master $trial $cost $gate_master]
+                        }
                     }
                 }
                 if {$most < $target - $::env(CTS_MACRO_LEAD_TOLERANCE)} break
             }
             if {[lindex $best 4] <= $::env(CTS_MACRO_LEAD_TOLERANCE)} break
         }
-        lassign $best source stages master lead
+        lassign $best source stages master lead cost gate_master
         set_clock_chain $input $source [expr {$stages - 1}] $prefix
         $leaf swapMaster $master
+        if {$gate_master ne ""} {
+            $gate swapMaster $gate_master
+            $gate setDoNotTouch 1
+        }
         estimate_parasitics $parasitics
         set chain_nets [list $source [[$leaf findITerm A] getNet] $leaf_net]
         set net [[$leaf findITerm A] getNet]
@@ -267,8 +349,9 @@ proc tune_macro_leads {clock_name corner stops {parasitics -placement} {offsets 
         incr changed
         set other_registers [expr {[tcl::mathop::+ {*}$other_times] / [llength $other_times]}]
         set other [expr {$other_registers - [clock_latency $clock_name $pin $other_corner]}]
-        puts [format "Macro lead: %s leads %d registers by %.1f ps, %d stages from %s, %s (%.1f ps at %s)" \
-            [$inst getName] [llength $times] $lead $stages [$source getName] [$master getName] $other $other_corner]
+        puts [format "Macro lead: %s leads %d registers by %.1f ps, %d stages from %s, %s%s (%.1f ps at %s)" \
+            [$inst getName] [llength $times] $lead $stages [$source getName] [$master getName] \
+            [expr {$gate eq "" ? "" : " and [[$gate getMaster] getName]"}] $other $other_corner]
         dict set ::macro_lead_predictions [$inst getName] [list $lead $other]
     }
     unset_disable_timing $idle
