@@ -24,8 +24,8 @@ fail() {
 for file in "$netlist" "$report" tb/scan/scan_shift_tb.sv; do
   [ -f "$file" ] || fail "missing: $file"
 done
-macro_models=$(ls tb/models/fakeram_*.v 2>/dev/null)
-[ -n "$macro_models" ] || fail "missing: macro models tb/models/fakeram_*.v"
+macro_models=tb/scan/macro_models.sv
+[ -f "$macro_models" ] || fail "missing: macro models $macro_models"
 command -v verilator >/dev/null || fail "missing: verilator on PATH"
 
 # read the chain report, which must list every chain once and nothing else

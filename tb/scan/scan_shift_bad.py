@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan netlist with a broken link and two swapped flops"""
+"""Scan netlist with a broken link, two swapped flops and, on request, a macro enabled in shift"""
 
 import argparse
 import re
@@ -58,6 +58,8 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--broken", type=int, default=2, help="chain whose link is cut")
     parser.add_argument("--swap", type=int, nargs=2, default=(5, 6), help="chains that trade a flop")
+    parser.add_argument("--macro", action="store_true",
+                        help="also drive the first macro's ce_in from a flop of chain 0, so that it is enabled in shift")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -76,6 +78,15 @@ def main():
     edits.append((second, "SI", first["pins"]["SI"]))
     print(f"chain {args.swap[0]} flop 200 ({first['name']}) and chain {args.swap[1]} flop 400 "
           f"({second['name']}) trade scan inputs")
+
+    # Drive a macro's enable from the output of flop 10 of chain 0
+    if args.macro:
+        macro = next((cell for cell in cells if cell["master"].startswith("fakeram_")), None)
+        if macro is None:
+            sys.exit("no macro in the netlist")
+        flop = trace(cells, 0, 10)[9]
+        edits.append((macro, "ce_in", flop["pins"]["QN"]))
+        print(f"macro {macro['name']}: ce_in driven by chain 0 flop 10, {flop['name']}")
 
     # edit from the end of the file so that earlier spans stay valid
     for cell, pin, net in sorted(edits, key=lambda edit: edit[0]["span"][0], reverse=True):

@@ -189,6 +189,12 @@ module scan_shift_tb;
       end
     end
 
+    // the memories must see no enabled clock edge during the shift
+    $display("macros: %0d clock edges with ce_in high during the shift", scan_macro_watch::enabled_edges);
+    if (scan_macro_watch::enabled_edges != 0) begin
+      fail($sformatf("the macros were enabled at %0d clock edges during the shift", scan_macro_watch::enabled_edges));
+    end
+
     if (failures != 0) begin
       $display("SCAN FAIL");
       $fatal(1, "%0d scan check(s) failed", failures);
