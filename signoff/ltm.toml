@@ -52,3 +52,8 @@ built = "build/handoff/frozen/ltm_*.sdc"
 [[goal]]
 figure = "synth_cells"
 max = 102600
+
+# Power recovery: 10% below release 1.1's 166.34 mW on the bench run test=workload at TT (closure-1.1)
+[[goal]]
+figure = "power_mw"
+max = 149.7

@@ -81,3 +81,8 @@ built = "build/handoff/eco/ltm_*.lib"
 [[rebuilt]]
 committed = "views/eco/ltm_*.sdc"
 built = "build/handoff/eco/ltm_*.sdc"
+
+# Power recovery: 10% below release 1.1's 167.02 mW on the bench run test=workload at TT (closure-1.1)
+[[goal]]
+figure = "power_mw"
+max = 150.3
