@@ -13,8 +13,19 @@ with one-cycle resets, rows 22 and 23 from the review of the shared level-0
 blend and rows 24 to 26 from the review of the level-0 weight. Each of these
 two reviews was made apart from the change, from the requirements, the
 specification and the change alone. Row 27 comes from a comparison of the
-flow's hold figures with the sign-off's on the area-recovered layout. The column "Status" says what
-has been run on the current design, as recorded in runs/runs.rst.
+flow's hold figures with the sign-off's on the area-recovered layout. Rows 28
+to 36 come from the review of the power recovery (the SRAM wrappers' macro
+clock gate and still inputs, and the clock tree and ECO scripts that serve
+them), made apart from the change in the same way. That review also worked
+these cases through without a fault: the first cycle after reset, a stall
+between the request slot and the ce_in cycle and right after it, a read word
+captured after a cycle in which the macro's clock was stopped, a write
+followed by a read of the same address, two reads followed by a stall, a
+reset during an access, the gates' enable checks and glitches. Each is
+covered by the testbench's runs (reset, stalls, random and workload), and was
+also run once in a four-state bench of the wrapper beside its previous
+version over 2.3 million cycles, which is not kept. The column "Status" says
+what has been run on the current design, as recorded in runs/runs.rst.
 
 .. list-table::
    :header-rows: 1
@@ -387,3 +398,95 @@ has been run on the current design, as recorded in runs/runs.rst.
        byte. The whole sign-off run closure-1.1.
      - fixed: hold at FF +9.4 ps (frozen) and +10.2 ps (ECO) at sign-off
        in closure-1.1, against +3.4 and +3.3 ps in recovery-3
+   * - 28
+     - Scan shift (test_mode and scan_en high): enable_held is a scan flop,
+       so ce_in followed the shifted bits, and every macro was clocked and
+       wrote random words during the shift. The specification says that the
+       wrappers hold ce_in low in test mode and the integration guide that
+       the memories keep their contents. Release 1.1 does the same.
+     - high
+     - ce_in and the macro gate's enable are enable_held AND NOT test_mode.
+       The gate's SE pin stays on scan_en, as on every other gate.
+     - The scan shift check counts the macro clock edges with ce_in high
+       (tb/scan/macro_models.sv) and fails on any. On release 1.1's final
+       netlist it fails with 30,642 such edges (run scan-macros).
+     - fixed: no macro clock edge with ce_in high in the shift on the final netlist of closure-1.2, 30,642 on release 1.1's (scan-macros)
+   * - 29
+     - A timing ECO round that changes a macro lead moves chain buffers onto
+       the old wires of their nets, and the extraction that follows stopped
+       on the short. A catch let the round repair hold on placement
+       estimates, and the ECO ended after six rounds at +1.0 ps hold at FF
+       without failing.
+     - high
+     - The moved clock cells are legalized and the wires of their nets taken
+       off before that extraction. A round ends only when hold reads 10 ps
+       at FF in the router's timer and in the sign-off's (flow/hold_judge.tcl),
+       and the ECO fails after its last round where setup, the leads or an
+       8 ps hold floor are missed.
+     - The frozen ECO of power-closure.
+     - fixed: in closure-1.2 the frozen ECO ended after six rounds at +10.3 ps by the router's timer and +9.92 ps by the sign-off's, which the sign-off read exactly, 0.08 ps below the aim
+   * - 30
+     - A leaf buffer at the macro's clock gate hung straight on a tree net, so
+       an unbuffered wire of up to 161 um ran from the tree to the macro, and
+       the lead estimate erred by up to 7.3 ps at FF and 12.7 ps at SS.
+     - medium
+     - At least one chain buffer stands between the tree net and the leaf,
+       with the gate counted apart, and the chain may start two levels above
+       the registers' gate.
+     - The ECO's lead readings against the estimates, and the skew report
+       at SS and FF, in power-closure.
+     - fixed: leads 16.0 to 24.8 ps at FF and 15.6 to 32.5 ps at SS in closure-1.2
+   * - 31
+     - The lead search asked for the parent of an empty net where the
+       registers' gate hangs on the trunk, which stops the script.
+     - low
+     - The third start point is skipped where the second is empty.
+     - None of its own. The case did not occur on this layout.
+     - fixed, not exercised
+   * - 32
+     - The word gate's enable comes from the request, which in the input
+       pyramid is a decode of 12 levels, not a register. Its check falls due
+       100 to 130 ps before that of request_held. It had 16.0 ps of setup at
+       SS on the tree's estimates.
+     - low
+     - None needed while the check is met.
+     - Setup at SS in the sign-off (power-closure).
+     - met: worst setup at SS +27.1 ps in closure-1.2, on an input port path
+   * - 33
+     - The macro lead is taken to the mean of all interface registers, the
+       read side included. The register that drives ce_in then leads the
+       macro by only 7.5 ps at FF in one case. This predates the change.
+     - low
+     - None in this change. Hold buffers meet the macros' input hold.
+     - Hold at FF into the macros in the sign-off (power-closure).
+     - met: hold at FF +9.9 ps in closure-1.2, worst into slice 0's macro B
+   * - 34
+     - The kit's macro model charges 1.345 pJ on each clock edge whatever
+       ce_in is, so gating the macro's clock saves 2.69 mW a macro in the
+       model in proportion to the idle cycles. A compiled SRAM gates
+       internally on its enable, and the saving on silicon would be the
+       clock pin's charge, about 12 fJ a cycle, less the new gate.
+     - medium
+     - Every figure that rests on the SRAM model is marked as an estimate,
+       and the standard-cell share of each saving is given on its own.
+     - power-ranking, the breakdowns power-1.1 and power-closure.
+     - done: the figures are marked in power-ranking, runs/power-1.1.rst and runs/power-1.2.rst
+   * - 35
+     - The specification's sections "Clocks and modes" and "Pipeline advance
+       and SRAM access", the integration guide's test mode and the review
+       table did not describe the change.
+     - low
+     - The specification gives the macro gate, the still inputs, ce_in in
+       test mode, the gate groups with their enables and open shares, and
+       the power figures. The integration guide gives the new power figures.
+     - Reading of the documents, not a run.
+     - fixed
+   * - 36
+     - The scripts said the macro gates were kept out of repair, but did not
+       mark them, and put the gate and its leaf at one place until
+       legalization, where the placement check failed.
+     - low
+     - The gates are marked dont_touch after the tree, and the gate goes one
+       row beside its leaf.
+     - The flow's placement checks in power-closure.
+     - fixed: the sign-off's placement check passed in closure-1.2

@@ -578,7 +578,11 @@ the beat in the output buffer, both counted with the slots already decided.
 A unit presents an SRAM request during a slot. The wrapper registers it
 beside the macro at the end of that slot, and raises ce_in only in the next
 cycle that advances, so the macro is never enabled in a cycle that does not
-advance and every request is made exactly once. A reset clears the held
+advance and every request is made exactly once. The write flag, address and
+write data are loaded only at the end of a slot with a request, so the
+macro's inputs stay still while ce_in is low. The macro's clock passes a
+clock gate that ce_in enables, so the macro is clocked only in the cycles
+with ce_in high. A reset clears the held
 request, so the first slot after a reset cannot enable the macro with a
 request from before it. The read word is captured at the next clock edge,
 whether the pipeline advances or not, and is due in the third slot after the
@@ -605,7 +609,9 @@ drives read_data directly. A word that arrives while the head still waits
 goes to the hold register, and it moves to the head when the head word is
 taken. At most two words are ever waiting. A write lands in the macro at the
 end of slot s + 1, so a word that is read in the same or a later slot sees
-it. In test mode every wrapper holds ce_in low.
+it. In test mode every wrapper holds ce_in low, also while the scan chains
+shift through the register that drives it, so a scan test leaves the
+memories' contents as they were.
 
 The reset is registered at the west edge and copied into one register for
 each unit. The two handshake registers at the ports, s_axis_tready and
@@ -986,13 +992,136 @@ tree. There is no crossing between clocks inside the block.
 
 Every pipeline register sits behind an ICG cell (ltm_clock_gate) enabled by
 its unit's copy of the advance signal, so a stalled cycle clocks nothing but
-the control registers and the read capture of the SRAM wrappers.
+the control registers and the read capture of the SRAM wrappers. Finer gates
+in the configuration, the input, the slices' word registers and the SRAM
+wrappers open only when their registers load. Each SRAM macro's clock pin
+has a gate of its own, open only in the cycles with ce_in high. Every gate
+is opened through its SE pin in scan shift.
 
 The clock enters on the west edge, passes the mux, and runs on a buffered
-trunk to the middle of the registers, where the tree starts. The macro clock
-pins hang on the register tree 15 to 25 ps ahead of their interface
-registers, because the macros need 50 ps of hold on every input. The skew
+trunk to the middle of the registers, where the tree starts. Each macro's
+clock gate stands at the macro's clock pin and hangs on the register tree,
+so that the macro's clock arrives 15 to 25 ps ahead of its interface
+registers at FF, because the macros need 50 ps of hold on every input. The skew
 target is 80 ps over the whole block, macro clock pins included.
+
+The gates fall into these groups. The open share is the share of clock
+edges that pass the gate on the bench run test=workload, from the activity
+of the sign-off run closure-1.2 (runs/power-1.2.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Enable
+     - Registers
+     - Open share
+   * - Pipeline gates (u_pipe_gate of each unit and slice, and the level
+       filter's control, blend, expand and weight gates)
+     - 17
+     - the unit's advance, or advance | reset
+     - 11,475
+     - 96.1%
+   * - Slice word registers (u_*_word.g_field[n].u_gate, u_level2_back_gate)
+     - 83 a slice
+     - the word's field load, decoded from the tag
+     - 13 to 86 each
+     - 0.4 to 22.9%
+   * - Input beat and line registers
+     - 2
+     - beat_load, line_load
+     - 23
+     - 91.6%, 0.4%
+   * - Configuration registers
+     - 26
+     - the packet beat that writes them, or the frame swap
+     - 1,068
+     - 0.02 to 0.15%
+   * - SRAM request and due registers (u_request_gate, u_due_gate)
+     - 32
+     - advance | reset
+     - 3 a wrapper
+     - 96.1%
+   * - SRAM write flag, address and write data (u_word_gate)
+     - 16
+     - advance & request
+     - 137 (fakeram_256x128) or 73 (fakeram_256x64) a wrapper
+     - 37.9 to 39.5% in the slices, 76.7%, 76.6%, 49.1% and 48.2% in S0 to S3
+   * - SRAM read capture (u_head_gate, u_hold_gate)
+     - 32
+     - the arriving word
+     - 120 or 64 each
+     - 19.7 to 37.8% (head), 0 to 0.01% (hold)
+   * - SRAM macro clock pin (u_macro_gate)
+     - 16
+     - enable_held & ~test_mode, which is ce_in
+     - the macro
+     - equal to the ce_in share, 37.9 to 76.7%
+
+Power
+-----
+
+Power is estimated at TT on the bench run test=workload in mode func, from
+the sign-off run's own activity and extracted wires. The SRAM figures rest
+on the kit's typical-only macro model, which charges 1.345 pJ on each edge of
+the clock pin whatever ce_in is, and on this specification's full-load power
+of 4.0 mW for each fakeram_256x128 and 2.5 mW for each fakeram_256x64 (the
+specification's limits). A compiled SRAM gates its clock internally on its
+enable, so on silicon the macro clock gate saves far less than the model
+shows, and the standard-cell figures are given on their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (mW)
+     - Release 1.1 (power-1.1)
+     - Release 1.2 (closure-1.2)
+   * - SRAM macros, clock pins (estimate)
+     - 43.04
+     - 19.24
+   * - SRAM macros, data pins (estimate)
+     - 0.96
+     - 0.59
+   * - SRAM macros, leakage (estimate)
+     - 2.06
+     - 2.06
+   * - SRAM macros, full-load power
+     - 58.00
+     - 58.00
+   * - Registers, clock pins
+     - 16.71
+     - 15.45
+   * - Registers, data
+     - 7.35
+     - 6.96
+   * - Clock buffers, mux and port buffers
+     - 22.17
+     - 19.34
+   * - Clock gates
+     - 0.45
+     - 0.57
+   * - Combinational cells
+     - 15.36
+     - 14.67
+   * - Standard-cell leakage
+     - 0.25
+     - 0.22
+   * - Standard cells
+     - 62.28
+     - 57.20
+   * - SRAM macros (estimate)
+     - 104.06
+     - 79.89
+   * - Total (estimate)
+     - 166.34
+     - 137.09
+
+The macro clock gate removes 23.80 mW of clock-pin power in the model. The
+still write flag, address and write data remove 0.37 mW at the macros' data
+pins and, with the leaf buffers behind their gates, most of the 5.08 mW that
+the standard cells save. The power goals are at most 149.7 mW for the frozen
+database and 150.3 mW for the ECO database.
 
 Floorplan
 ---------
