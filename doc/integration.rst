@@ -7,18 +7,24 @@ Its input stream, clocks, reset and scan inputs are on the west edge, its
 output stream and scan outputs on the east edge, and it takes its supply from
 straps on M9.
 
-This guide describes release 1.1, the area-recovered block, which you
-integrate. Its outline is 2,482 um2 smaller than that of release 1.0.1, and
-its pins and macros have moved with it (section "Moving from release 1.0.1").
-Release 1.0.1 stays available in commit 2097d03 with its own guide.
+This guide describes release 1.2, the power-recovered block, which you
+integrate. Each SRAM wrapper now clocks its macro only in the cycles with
+ce_in high, and loads the macro's write flag, address and write data only in
+a slot with a request. The block draws 137.09 mW on the bench run
+test=workload, against 166.34 mW for release 1.1 (both estimates, section
+"Power and IR drop"). Function, ports, clocks, modes, outline, macros and
+supply straps are those of release 1.1, but most pins have moved (section
+"Moving from release 1.1"). Release 1.1 stays available in commit 3aa12a9
+with its own guide.
 
 What is handed over
 -------------------
 
 The block comes as two databases with the same outline, pins, macros and
-power grid. Both were signed off by one make call, ``make signoff
-SIGNOFF_JOBS=6 THREADS=8 SIGNOFF_ARGS=--record``, on the layouts in the build
-folder of release 1.1 (run closure-1.1):
+power grid. Both were signed off on the layouts in the build folder of
+release 1.2, the frozen one by ``make signoff-frozen`` and the ECO one by
+``make signoff-eco``, each with ``SIGNOFF_JOBS=6 THREADS=8
+SIGNOFF_ARGS=--record`` (run closure-1.2):
 
 .. list-table::
    :header-rows: 1
@@ -37,23 +43,23 @@ folder of release 1.1 (run closure-1.1):
      - SIGNOFF OPEN, 28 checks passed, the frozen check and the goals open
        (signoff/ltm_eco.toml)
    * - Setup at SS, TT, FF
-     - +51.0, +194.0, +266.2 ps
-     - +48.1, +192.3, +263.8 ps
+     - +27.1, +183.5, +261.9 ps
+     - +23.2, +180.3, +259.0 ps
    * - Hold at FF, TT, SS
-     - +9.4, +14.7, +20.2 ps
-     - +10.2, +14.1, +19.5 ps
+     - +9.9, +14.5, +17.3 ps
+     - +10.4, +14.8, +17.5 ps
    * - Power at TT, bench run test=workload (estimate)
-     - 166.34 mW
-     - 167.02 mW
+     - 137.09 mW
+     - 137.69 mW
    * - Static drop on VDD and VSS (estimate)
-     - 1.65%, 1.62%
-     - 1.65%, 1.62%
+     - 1.40%, 1.43%
+     - 1.40%, 1.43%
    * - Cells placed, with fill and taps
-     - 125,431, 274,510
-     - 125,431, 274,510
+     - 124,814, 277,112
+     - 124,814, 277,112
    * - LVS
-     - 0 opens in 132,661 nets, 0 shorts
-     - 0 opens in 132,661 nets, 0 shorts
+     - 0 opens in 132,199 nets, 0 shorts
+     - 0 opens in 132,199 nets, 0 shorts
    * - DRC, 258 rules on 148 of 736 windows
      - no judged marker
      - no judged marker
@@ -61,7 +67,8 @@ folder of release 1.1 (run closure-1.1):
 A chip built on the late kit release uses the ECO database. It holds no cell
 that the release withdraws and is timed with the release's raised wire
 capacitance. The frozen database serves a chip on the installed kit only.
-The project's own checks of both databases passed in the same make call.
+The project's own checks of each database passed in the make call that
+signed it off.
 
 The ECO configuration reads SIGNOFF OPEN, and only its frozen check and the
 goal eco_changed_pct are open. Both are faults of the sign-off command, not of
@@ -87,50 +94,35 @@ generates all four from the layouts in the build folder and from the power
 reports that ``make signoff`` writes there, where NAME is the record of that
 make call.
 
-Moving from release 1.0.1
--------------------------
+Moving from release 1.1
+-----------------------
 
-A chip that placed release 1.0.1 must redo its placement of the block,
-because the outline and the pin positions have moved. The shape is the same
-3:1 outline at 52% starting utilization, with the core 1.080 um inside the
-die on every side:
+A chip that placed release 1.1 can keep the block where it is. The outline
+(453.330 x 152.550 um), the 16 macros with their positions and
+orientations, and the M9 supply straps are unchanged.
 
-.. list-table::
-   :header-rows: 1
+The pins have moved, however, because the flow places them from the cell
+placement, which the changed SRAM wrappers moved. In the routed DEF of
+closure-1.2 against that of release 1.1, 70 of the 88 pins have moved. Each
+stays on M4 on its edge at the same x, and only its y position changed, by
+-5.376 to +21.792 um. The eight scan inputs, the eight scan outputs, VDD and
+VSS kept their places. For example, clk moved from y = 64.524 to 84.108 um,
+m_axis_tdata[0] from y = 12.204 to 33.996 um and s_axis_tdata[20] from
+y = 36.204 to 30.828 um. Read every pin again from "Pins of the frozen
+layout" or "Pins of the late-kit ECO layout" of release 1.2, and route your
+top level to the new positions.
 
-   * - Figure
-     - Release 1.0.1
-     - Release 1.1
-   * - Die
-     - 461.430 x 155.250 um (71,637 um2)
-     - 453.330 x 152.550 um (69,155 um2)
-   * - East edge pins, x
-     - 461.388 um
-     - 453.288 um
-   * - Each M9 supply strap
-     - 1.600 x 153.108 um, centred at y = 77.625 um
-     - 1.600 x 150.408 um, centred at y = 76.275 um
-   * - Slice macro row
-     - x = 100.386 to 361.026 um, y = 70.128 to 154.128 um
-     - x = 96.336 to 356.976 um, y = 67.440 to 151.440 um
-   * - Line store S3
-     - x = 222.372 to 239.092 um
-     - x = 218.322 to 235.042 um
+The views of release 1.1 (GDS, LEF, Liberty, netlists, SPEF and SDC) do not
+fit release 1.2, so replace every one of them.
 
-All 86 signal pins stay on M4 on the west and east edges, and none is on the
-north or south edge. Along both edges the y positions changed by -28.0
-to +17.9 um, and 73 of the 88 pins (supply pins counted) changed their order
-along their edge. For example, m_axis_tdata[0] moved from (461.388, 39.852)
-to (453.288, 12.204), scan_in[0] from y = 10.668 to 10.476 um and scan_in[7]
-from y = 144.588 to 142.092 um. Read every pin again from "Pins of the frozen
-layout" of release 1.1. The table of release 1.0.1 stays in commit 2097d03.
+A scan test now leaves the memories' contents as they were. In release 1.1
+the register that drives ce_in sat on a scan chain, so the shifted bits
+enabled the macros and wrote random words into them (the document "Runs",
+record scan-macros). Release 1.2 holds ce_in and each macro's clock gate low
+in test mode.
 
-The supply straps keep their x positions, pitch and width, so only their
-length changes. The 16 macros keep their arrangement and orientations. The
-slice row moved 4.050 um west and 2.688 um south, S3 moved 4.050 um west, and
-the line stores S0 to S2 kept their places. The views of release 1.0.1 (GDS,
-LEF, Liberty, netlists, SPEF and SDC) do not fit release 1.1, so replace
-every one of them.
+A chip that still holds release 1.0.1 finds what changed up to release 1.1
+in the document "Release history", section "Moving from release 1.0.1".
 
 What the block needs
 --------------------
@@ -138,11 +130,11 @@ What the block needs
 Clocks
 ~~~~~~
 
-``clk`` drives every register and macro in functional mode. ``scan_clk``
-reaches the same tree through the clock mux u_clock_mux while test_mode is
-high. Both enter on the west edge on M4. The trunk is buffered from the pin to
-the middle of the registers, so the block's registers see the clock well after
-the pin:
+``clk`` drives every register in functional mode, and every macro through
+the macro's own clock gate. ``scan_clk`` reaches the same tree through the
+clock mux u_clock_mux while test_mode is high. Both enter on the west edge
+on M4. The trunk is buffered from the pin to the middle of the registers, so
+the block's registers see the clock well after the pin:
 
 .. list-table::
    :header-rows: 1
@@ -151,19 +143,19 @@ the pin:
      - Mean arrival at the 799 port registers (ps)
      - Furthest port register from the mean (ps)
    * - SS
-     - 612.5
-     - 10.7
+     - 596.4
+     - 19.9
    * - TT
-     - 456.3
-     - 9.7
+     - 446.1
+     - 20.5
    * - FF
-     - 370.3
-     - 11.0
+     - 363.8
+     - 21.5
 
-These are the sign-off figures of closure-1.1 for clk. scan_clk arrives 1.0
-to 1.5 ps earlier at every corner. The project's own skew check in
-closure-1.1 gives a spread of 59.8 ps at SS and 45.3 ps at FF over all sinks,
-and macro clock pins 16.3 to 23.5 ps ahead of their interface registers at
+These are the sign-off figures of closure-1.2 for clk. scan_clk arrives 1.2
+to 1.9 ps earlier at every corner. The project's own skew check in
+closure-1.2 gives a spread of 61.0 ps at SS and 46.7 ps at FF over all sinks,
+and macro clock pins 16.0 to 24.8 ps ahead of their interface registers at
 FF.
 
 The port budgets count from the clock edge at the block's registers, not at
@@ -197,10 +189,11 @@ constant in each:
 
 Change test_mode only while clk and scan_clk are both stopped low, because
 the clock mux is a plain AND-OR of the two clocks and a change with a clock
-high can clip a pulse. In test mode the SRAM wrappers hold ce_in low, so the
-macros keep their contents and the scan test does not reach them. Assert
-rst_n after you leave test mode, because the shift leaves every register with
-scan data.
+high can clip a pulse. In test mode every SRAM wrapper holds ce_in and its
+macro's clock gate low, also while the chains shift through the register
+that drives ce_in. The macros therefore keep their contents through a scan
+test, which does not reach them. Assert rst_n after you leave test mode,
+because the shift leaves every register with scan data.
 
 Reset
 ~~~~~
@@ -300,7 +293,7 @@ constraints with these conditions:
    * - output transition
      - at most 320 ps
 
-In closure-1.1 no port meets logic without a buffer between. The sign-off
+In closure-1.2 no port meets logic without a buffer between. The sign-off
 slack at the ports in that run:
 
 .. list-table::
@@ -310,21 +303,23 @@ slack at the ports in that run:
      - Slack
      - Worst path
    * - input setup, func, SS
-     - +58.2 ps
-     - s_axis_tdata[4] to u_config.rising_good
+     - +27.1 ps
+     - s_axis_tuser[1] to u_input.ready
    * - output setup, func, SS
-     - +251.5 ps
-     - to scan_out[7]
+     - +284.1 ps
+     - to scan_out[0]
    * - output hold, func, FF
-     - +56.9 ps
-     - to m_axis_tdata[4]
+     - +51.1 ps
+     - to m_axis_tdata[3]
    * - input setup, shift, SS
-     - +7.46 ns
-     - s_axis_tdata[4] to u_config.rising_good
+     - +7.43 ns
+     - s_axis_tuser[1] to u_input.ready
 
-The input budget is therefore the tightest of the port budgets, with 58 ps
-to spare at SS. The worst setup path at SS (+51.0 ps) lies inside the block,
-in the remap of slice 3.
+The input budget is therefore the tightest of the port budgets, with 27 ps
+to spare at SS. Its path from s_axis_tuser[1] to u_input.ready is also the
+worst setup path of the block. The worst path inside the block has +34.7 ps
+at SS, from g_slice[5].u_slice.blend[9] to
+u_level0_weight.g_pixel[1].lower_product[19] in the level-0 weight.
 
 Scan chains
 -----------
@@ -387,9 +382,10 @@ gives the exact order through the SI pins.
      - inverting
 
 The scan shift simulation on the final netlists of both databases, one of
-the project's own checks in closure-1.1, measured every length and polarity
+the project's own checks in closure-1.2, measured every length and polarity
 above from the ports, with test_mode, scan_en and rst_n high, clk held low
-and scan_clk at 100 MHz, and ended with SCAN PASS on each.
+and scan_clk at 100 MHz, and ended with SCAN PASS on each. Its macro models
+counted no clock edge with ce_in high during the shift.
 
 Outline and neighbours
 ----------------------
@@ -405,7 +401,7 @@ layer from M1 to M9, so treat the whole outline as blocked from M1 to M9. No
 pin is on the north or south edge.
 
 A neighbour to the north or south must keep clear of the block's shapes near
-the common edge. Measured in the routed DEF of closure-1.1, on the shapes'
+the common edge. Measured in the routed DEF of closure-1.2, on the shapes'
 edges unless noted:
 
 .. list-table::
@@ -415,8 +411,8 @@ edges unless noted:
      - Nearest to the south edge (um)
      - Nearest to the north edge (um)
    * - signal wires, M2 to M7 (centre lines)
-     - 0.204
-     - 0.330
+     - 0.144
+     - 0.090
    * - M5 grid straps and their vias
      - 1.057
      - 1.057
@@ -443,7 +439,7 @@ edges unless noted:
      - 3.009
 
 The router used the margin outside the core, so signal wires run to within
-0.204 um of the die edge. If you abut a neighbour, the spacing rules of M2 to
+0.090 um of the die edge. If you abut a neighbour, the spacing rules of M2 to
 M7 apply across the common edge to these wires. Either keep the neighbour's
 shapes on those layers back from the edge by the layer's minimum spacing, or
 leave that gap between the outlines. The sign-off DRC ran on the block
@@ -455,10 +451,121 @@ has no layout for them.
 Power and IR drop
 -----------------
 
-The sign-off run closure-1.1 computed power at TT on the bench run
+The sign-off run closure-1.2 computed power at TT on the bench run
 test=workload in mode func, with activity from a simulation without cell
-delays, and the static drop at 0.7 V. Figures marked as estimates rest on the
-typical-only SRAM models.
+delays, and the static drop at 0.7 V. ``make power-breakdown`` splits the
+power of a sign-off run by kind and by unit from that run's own database,
+parasitics and activity. The tables below give the split of closure-1.2
+beside that of release 1.1 (the document "Runs", record power-1.1, whose
+run gave every figure of closure-1.1 again). Every SRAM figure rests on the
+kit's typical-only SRAM model and on the specification's full-load adder,
+so it is an estimate, and so is every total that includes one. The rows are
+rounded and may not add up exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (mW)
+     - Release 1.1
+     - Release 1.2
+   * - Registers, clock pins
+     - 16.71
+     - 15.45
+   * - Registers, data
+     - 7.35
+     - 6.96
+   * - Clock buffers and inverters, clock mux and port buffers
+     - 22.17
+     - 19.34
+   * - Clock gates
+     - 0.45
+     - 0.57
+   * - Combinational cells
+     - 15.36
+     - 14.67
+   * - Standard-cell leakage
+     - 0.25
+     - 0.22
+   * - Standard cells, total
+     - 62.28
+     - 57.20
+   * - SRAM macros, clock pins (estimate)
+     - 43.04
+     - 19.24
+   * - SRAM macros, data pins (estimate)
+     - 0.96
+     - 0.59
+   * - SRAM macros, leakage (estimate)
+     - 2.06
+     - 2.06
+   * - SRAM macros, the specification's full-load adder (estimate)
+     - 58.00
+     - 58.00
+   * - SRAM macros, total (estimate)
+     - 104.06
+     - 79.89
+   * - Block, total (estimate)
+     - 166.34
+     - 137.09
+
+The macros' clock pins draw 23.80 mW less than in release 1.1, but this
+saving is an estimate. The kit's SRAM model charges 1.345 pJ on every edge
+of the clock pin, whether ce_in is high or not, whereas a compiled SRAM
+gates its clock internally on its enable and would save much less. The
+5.08 mW that the standard cells save (62.28 to 57.20 mW) does not rest on
+the SRAM model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (mW)
+     - Release 1.1
+     - Release 1.2
+   * - Input, configuration and sequencer
+     - 1.3
+     - 1.3
+   * - Input pyramid
+     - 2.9
+     - 2.9
+   * - Level-0 blend and level-0 weight
+     - 3.9
+     - 3.7
+   * - Remap slices, all six
+     - 21.7
+     - 21.3
+   * - Level filter and collapse
+     - 3.3
+     - 3.2
+   * - SRAM wrappers of the slices, standard cells
+     - 5.3
+     - 3.9
+   * - SRAM wrappers of S0 to S3, standard cells
+     - 1.2
+     - 1.1
+   * - Clock tree
+     - 22.3
+     - 19.5
+   * - Logic between units
+     - 0.3
+     - 0.3
+   * - Standard cells, total
+     - 62.3
+     - 57.2
+   * - Slice macros, all 12 (estimate)
+     - 82.5
+     - 62.4
+   * - Line store macros S0 to S3 (estimate)
+     - 21.6
+     - 17.5
+   * - SRAM macros, total (estimate)
+     - 104.1
+     - 79.9
+
+A unit holds the cells of its instance path and the unnamed cells that
+synthesis and the layout added to its logic. The clock tree holds the
+unnamed cells on clock nets, and each clock gate stays in its unit.
+
+Total power and drop in closure-1.2:
 
 .. list-table::
    :header-rows: 1
@@ -466,30 +573,23 @@ typical-only SRAM models.
    * - Figure
      - Value
    * - total power (estimate)
-     - 166.3 mW, about 238 mA from VDD
-   * - macros (estimate)
-     - 104.1 mW, of which 58.0 mW is the specification's full-load adder
-   * - clock network
-     - 22.8 mW
-   * - registers
-     - 24.1 mW
-   * - combinational cells
-     - 15.5 mW
+     - 137.09 mW, about 196 mA from VDD
    * - energy of the workload (estimate)
-     - 8,925 nJ in 53.65 us
+     - 7,355 nJ in 53.65 us
    * - static drop on VDD (estimate)
-     - 11.5 mV, 1.65% (the specification's limit is 3%), at
-       u_level_filter.u_sram_s3.u_macro (226.682, 22.272)
+     - 9.78 mV, 1.40% (the specification's limit is 3%), at
+       u_input_pyramid.u_sram_s1.u_macro (36.16, 22.272)
    * - static drop on VSS (estimate)
-     - 11.3 mV, 1.62% (the specification's limit is 3%), at
+     - 9.98 mV, 1.43% (the specification's limit is 3%), at
        u_input_pyramid.u_sram_s1.u_macro (36.16, 21.888)
 
-Both drops peak at a line store macro on the south edge. Leakage is 2.3 mW
-of the total, 2.1 mW of it in the macros. The macro power that sign-off
-counts is each macro's Liberty power plus the full-load power that the
-specification's limits give for its type (4.0 mW for fakeram_256x128, 2.5 mW
-for fakeram_256x64). "SRAM macros of the frozen layout" gives each macro's
-figure, and its script fails unless they add up to the run's macro power.
+Both drops peak at the line store macro S1 on the south edge. Leakage is
+2.28 mW of the total, 2.06 mW of it in the macros. The macro power that
+sign-off counts is each macro's Liberty power plus the full-load power that
+the specification's limits give for its type (4.0 mW for fakeram_256x128,
+2.5 mW for fakeram_256x64). "SRAM macros of the frozen layout" gives each
+macro's figure, and its script fails unless they add up to the run's macro
+power.
 
 What rests on the SRAM models
 -----------------------------
@@ -499,14 +599,15 @@ The constraints widen the derate on the macros to 10% for that reason. These
 figures are therefore estimates:
 
 - Every path into or out of a macro at SS and FF. The worst hold path of
-  the block is one of them, +9.4 ps at FF from
-  g_slice[4].u_slice.u_sram_a.data_held[14] to that macro's wd_in[14]
-  (closure-1.1).
+  the block is one of them, +9.9 ps at FF from
+  g_slice[0].u_slice.u_sram_b.data_held[122] to that macro's wd_in[122]
+  (closure-1.2).
 - The macros' minimum period, which leaves 843 ps of slack at 1.0 GHz
-  (closure-1.1).
+  (closure-1.2).
 - The macro clock leads, which were set for the 50 ps of hold that the macro
   views ask on every input.
-- The macro power, the total power and both drop figures above.
+- The macro power, the saving of the macro clock gates, the total power and
+  both drop figures above.
 
 Late kit release
 ----------------
@@ -528,11 +629,11 @@ configuration's sign-off run.
 The ECO timed the frozen layout at the late corners, on the sign-off's
 extraction with the raised capacitance. It found no withdrawn cell, no slew
 or capacitance violation and no path short of its aims. It therefore met
-timing in 0 rounds and changed none of the 274,510 instances, so eco.def is
-the frozen DEF byte for byte (closure-1.1). Outline, pins, macros and power
+timing in 0 rounds and changed none of the 277,112 instances, so eco.def is
+the frozen DEF byte for byte (closure-1.2). Outline, pins, macros and power
 grid are the frozen ones, and the ECO tables give the same positions as the
 frozen tables. Measured by the sign-off command at the late corners
-(closure-1.1, ECO configuration):
+(closure-1.2, ECO configuration):
 
 .. list-table::
    :header-rows: 1
@@ -540,29 +641,28 @@ frozen tables. Measured by the sign-off command at the late corners
    * - Figure
      - Frozen and ECO layout, late corners
    * - Setup at SS
-     - +48.1 ps
+     - +23.2 ps
    * - Hold at FF
-     - +10.2 ps
+     - +10.4 ps
    * - Hold at SS
-     - +19.5 ps
+     - +17.5 ps
    * - Worst slew at SS (limit 320 ps)
-     - 257.2 ps
+     - 267.4 ps
    * - Worst load at FF (limit 23.04 fF)
-     - 13.24 fF
+     - 14.11 fF
 
-The project's own skew check of the ECO database in closure-1.1 gives a
-spread of 60.5 ps at SS and 46.7 ps at FF over all sinks at the late
-corners, and macro clock pins 16.9 to 23.6 ps ahead of their interface
+The project's own skew check of the ECO database in closure-1.2 gives a
+spread of 63.2 ps at SS and 48.1 ps at FF over all sinks at the late
+corners, and macro clock pins 16.2 to 24.7 ps ahead of their interface
 registers at FF.
 
 Use the ECO database if your chip is built on the late release. Hold at FF
-is +10.2 ps on it at the late corners and +9.4 ps on the frozen database at
+is +10.4 ps on it at the late corners and +9.9 ps on the frozen database at
 the installed kit, so both meet the specification's 8 ps at sign-off. Both
 ECOs judge hold on the sign-off's extraction, because the flow's own
 extraction read hold 6.9 ps above the sign-off on the area-recovered layout
-(hold-gap). Flat timing at
-your top level can read a block's hold 4 to 6 ps lower again (the
-specification's section "Late kit release").
+(hold-gap). Flat timing at your top level can read a block's hold 4 to 6 ps
+lower again (the specification's section "Late kit release").
 
 Hand-off views
 --------------
@@ -591,7 +691,7 @@ Treat this as a property of the block when you tune the curves downstream.
 What is open
 ------------
 
-The sign-off command prints notes, here as closure-1.1 printed them for both
+The sign-off command prints notes, here as closure-1.2 printed them for both
 configurations, on what its checks leave out or estimate. Those that bear on
 the figures above, in plain words:
 
@@ -601,8 +701,8 @@ the figures above, in plain words:
 - LVS: the kit has no LVS deck. Sign-off traced the GDS metal and vias to the
   cells' pins and compared the connections with the netlist, extracted no
   devices, and took the SRAM macros as black boxes with their LEF pins.
-- RTL comparison: of the 81,601 compare points between the RTL and the
-  synthesized netlist, 1,048 rest on 20,000 random cycles of simulation
+- RTL comparison: of the 81,617 compare points between the RTL and the
+  synthesized netlist, 1,057 rest on 20,000 random cycles of simulation
   rather than on a proof.
 - Power: the activity comes from a simulation without cell delays, so the
   power leaves out glitches.
@@ -612,12 +712,11 @@ the figures above, in plain words:
 - SRAM views: the macros have one typical Liberty view for every corner (the
   section "What rests on the SRAM models").
 - DRC: the sign-off DRC covered 148 of the die's 736 windows on each layout,
-  as the sign-off command draws them. On each layout it did not judge 68,908
-  markers in 12 rules that stock blocks break too. Six further draws of the
-  DRC alone on the frozen layout, whose DEF the ECO database shares, found
-  no judged marker and bring the windows checked to 424 of 736
-  (drc-draws-1.1). The other windows were not checked, so an abutment or a
-  window outside these may still break a rule.
+  as the sign-off command draws them, and found no judged marker. On each
+  layout it did not judge 69,167 markers in 12 rules that stock blocks break
+  too. No further draw of the DRC is part of closure-1.2. The other 588
+  windows were not checked, so an abutment or a window outside these may
+  still break a rule.
 - Frozen check: in the ECO configuration the sign-off command's frozen
   check and the goal eco_changed_pct stay open, because the command stops on
   an ECO that changes nothing. flow/check_eco.py stands in for them (section
@@ -631,4 +730,6 @@ The rest:
 - The constraints have no capture mode, no fault coverage was computed, and
   the scan test does not cover the SRAM macros.
 - Four mutants (2, 15, 19 and 100) survive the bench, and the sign-off's
-  mutant check proved none of them equivalent (closure-1.1).
+  mutant check proved none of them equivalent (closure-1.2). It set mutant
+  25 aside by its rule for changes to a RAM's idle pins, unused reads, order
+  of words or scan mode, without a proof, and drew another in its place.

@@ -86,8 +86,9 @@ Moving from release 1.0.1
 
 A chip that took release 1.0.1 must place the block again, because the
 outline, the east edge and the pin positions along both edges moved. The
-integration guide (section "Moving from release 1.0.1") gives the old and
-the new outline and where the pin tables changed.
+integration guide of release 1.1 (commit 3aa12a9, section "Moving from
+release 1.0.1") gives the old and the new outline and where the pin tables
+changed.
 
 Targets
 ~~~~~~~

@@ -1007,7 +1007,7 @@ target is 80 ps over the whole block, macro clock pins included.
 
 The gates fall into these groups. The open share is the share of clock
 edges that pass the gate on the bench run test=workload, from the activity
-of the sign-off run closure-1.2 (runs/power-1.2.rst).
+of the sign-off run closure-1.2, as its power breakdown gives it.
 
 .. list-table::
    :header-rows: 1
