@@ -714,9 +714,13 @@ the figures above, in plain words:
 - DRC: the sign-off DRC covered 148 of the die's 736 windows on each layout,
   as the sign-off command draws them, and found no judged marker. On each
   layout it did not judge 69,167 markers in 12 rules that stock blocks break
-  too. No further draw of the DRC is part of closure-1.2. The other 588
-  windows were not checked, so an abutment or a window outside these may
-  still break a rule.
+  too. Eight further draws on the frozen layout, whose DEF the ECO layout
+  shares, found no judged marker and brought the windows checked to 436 of
+  736 (drc-draws-1.2). The other 300 were not checked: 162 lie over the
+  macros, 72 east of x = 390 um and 41 in the north-west corner (x below
+  110 um, y above 75 um), where the placement left few cells, and 25 are
+  scattered over the cell rows. A rule broken there, or at an abutment, would
+  not have been seen.
 - Frozen check: in the ECO configuration the sign-off command's frozen
   check and the goal eco_changed_pct stay open, because the command stops on
   an ECO that changes nothing. flow/check_eco.py stands in for them (section
