@@ -172,7 +172,8 @@ what has been run on the current design, as recorded in runs/runs.rst.
      - high
      - A frame start in mid-frame cuts the old frame after its complete
        lines, delivers output lines 0 to R-4, drains, and only then
-       activates the shadow set and accepts the new frame.
+       activates the shadow set and starts the new frame with the
+       frame-start beat that it took and kept.
      - Bench runs ``irregular`` and ``reset`` against the model, which
        applies the same rule.
      - passes: bench runs irregular and reset

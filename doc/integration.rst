@@ -115,11 +115,12 @@ top level to the new positions.
 The views of release 1.1 (GDS, LEF, Liberty, netlists, SPEF and SDC) do not
 fit release 1.2, so replace every one of them.
 
-A scan test now leaves the memories' contents as they were. In release 1.1
-the register that drives ce_in sat on a scan chain, so the shifted bits
-enabled the macros and wrote random words into them (the document "Runs",
-record scan-macros). Release 1.2 holds ce_in and each macro's clock gate low
-in test mode.
+The scan shift now writes nothing into the macros. In release 1.1 the
+register that drives ce_in sat on a scan chain, so the shifted bits enabled
+the macros and wrote random words into them (the document "Runs", record
+scan-macros). Release 1.2 holds ce_in and each macro's clock gate low in test
+mode. Even so, the macros' contents are not kept across a scan test (section
+"Test mode").
 
 A chip that still holds release 1.0.1 finds what changed up to release 1.1
 in the document "Release history", section "Moving from release 1.0.1".
@@ -191,9 +192,12 @@ Change test_mode only while clk and scan_clk are both stopped low, because
 the clock mux is a plain AND-OR of the two clocks and a change with a clock
 high can clip a pulse. In test mode every SRAM wrapper holds ce_in and its
 macro's clock gate low, also while the chains shift through the register
-that drives ce_in. The macros therefore keep their contents through a scan
-test, which does not reach them. Assert rst_n after you leave test mode,
-because the shift leaves every register with scan data.
+that drives ce_in, so the shift writes nothing into them. Assert rst_n after
+you leave test mode, because the shift leaves every register with scan data.
+In the first three clk edges after test mode, before the reset reaches the
+wrappers, a macro can take writes of scan data, so the contents are not kept
+across a scan test. No output changes, because the block never reads a word
+that the current frame has not written.
 
 Reset
 ~~~~~
@@ -201,8 +205,9 @@ Reset
 rst_n is synchronous and active low, and one cycle of clk is enough. clk must
 run while it is asserted. The block registers it at the west edge, so its
 units see it two edges after the port, and s_axis_tready and m_axis_tvalid go
-low from the first edge at which rst_n is low. Both stay low for 4 cycles
-after rst_n rises. rst_n has the same budget as the stream inputs. The SRAM
+low from the first edge at which rst_n is low. Both stay low at the first
+four rising edges of clk at which rst_n is high, so the first beat can be
+taken at the fifth. rst_n has the same budget as the stream inputs. The SRAM
 contents are not cleared, and the block never reads a word that the current
 frame has not written. The interface description ("Tone mapper interface",
 section Reset) gives the behaviour at the ports.

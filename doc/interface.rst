@@ -114,22 +114,25 @@ ready are both high at the rising edge of clk. The block never lowers
 m_axis_tvalid, and never changes m_axis_tdata, m_axis_tlast or m_axis_tuser,
 while m_axis_tvalid is high and m_axis_tready is low. The block may lower
 s_axis_tready at any time. It does so during the flush and drain at the end of
-a frame, during the zero fill of a short line, during the settle time after
-reset, and whenever output backpressure has filled its pipeline.
+a frame, during the settle time after reset, during the zero fill of a short
+line once four beats wait in the input buffer, and when output backpressure
+has filled the output buffer and then the input buffer.
 
 Within a frame, with m_axis_tready held high and s_axis_tvalid held high, the
 block accepts one beat every cycle, including across line boundaries, when W
 is a multiple of 32. For other widths a line occupies 16 ceil(W/32) cycles,
-and s_axis_tready is low for the extra cycles once the input buffer is full. A gap in
-s_axis_tvalid or a low m_axis_tready stalls the whole pipeline for that cycle
-and changes no result.
+and s_axis_tready is low for the extra cycles once the input buffer is full.
+A gap in s_axis_tvalid stalls the pipeline once the input buffer is empty,
+and a low m_axis_tready once the output buffer is full. Neither changes a
+result. The specification ("Local Laplacian tone mapper", section Latency)
+gives the depth of both buffers.
 
 Where requests meet
 -------------------
 
 The table gives the outcome of every case in which two requests meet on the
-input stream or the register sets. "Frame in progress" means from the
-accepted frame start until the end of the drain.
+input stream or the register sets. "Frame in progress" means from the beat
+that starts a frame until the end of its drain.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +145,9 @@ accepted frame start until the end of the drain.
      - a complete shadow set becomes active, then the beat starts line 0
    * - Packet beat in mid-line
      - taken by the decoder; the line continues with the next image beat
+   * - Image beat between the beats of a packet
+     - handled as usual; the packet does not end and continues with its next
+       packet beat
    * - Packet during the flush or drain
      - waits, because s_axis_tready is low; applied at the next frame start
    * - Packet while a frame is in progress
@@ -151,16 +157,19 @@ accepted frame start until the end of the drain.
    * - Packet with a wrong length beat, early or late s_axis_tlast, W or H
        out of range, or level values not rising
      - shadow set left incomplete, active set unchanged at the next frame
-       start; beats up to s_axis_tlast are discarded
+       start; its packet beats up to s_axis_tlast are discarded
    * - Frame start while a frame is in progress
-     - the beat is held; a partial line is completed with zero samples; the
+     - the block takes that beat, keeps it, and holds s_axis_tready low until
+       the drain is over; a partial line is completed with zero samples; the
        frame is cut after its R complete lines and delivers output lines 0 to
-       R-4; after the drain the held beat starts the new frame
+       R-4; after the drain the kept beat starts the new frame
    * - s_axis_tlast before the last beat of a line
-     - the line is completed with zero samples, with s_axis_tready low
+     - the line is completed with zero samples, with s_axis_tready low once
+       four beats wait in the input buffer
    * - No s_axis_tlast on the last beat of a line
-     - the line ends by count; beats up to the next s_axis_tlast or frame
-       start are discarded
+     - the line ends by count; the image beats that follow are discarded up
+       to and including the next image beat with s_axis_tlast or a frame
+       start, and packet beats among them go to the decoder
    * - Last line of a frame accepted
      - three flush lines and the drain run with s_axis_tready low; every gain
        of the frame and its last m_axis_tlast leave without further input
@@ -168,14 +177,15 @@ accepted frame start until the end of the drain.
      - everything in progress is dropped; output beats not yet taken are lost;
        both register sets return to their reset values
    * - Beat offered in the first cycle after rst_n rises
-     - held by the source until s_axis_tready rises, 4 cycles after the
-       release, then accepted normally
+     - held by the source while s_axis_tready is low, and taken at the fifth
+       rising edge of clk at which rst_n is high (section Reset)
 
 Reset
 -----
 
-While rst_n is low, and for 4 cycles after it rises, s_axis_tready and
-m_axis_tvalid are low. The first frame after a reset without a packet runs
+s_axis_tready and m_axis_tvalid are low while rst_n is low, and low at the
+first four rising edges of clk at which rst_n is high, so the first beat can
+be taken at the fifth. The first frame after a reset without a packet runs
 with the identity table, W = 512 and H = 16384, and gives zero gain.
 
 Test mode
@@ -184,5 +194,7 @@ Test mode
 With test_mode high the clock mux passes scan_clk to the whole clock tree. With
 scan_en high as well, every clock gate is open and the scan chains shift from
 scan_in[i] to scan_out[i]. The SRAM macros are disabled while test_mode is
-high, so their contents are kept. Functional operation needs test_mode and
-scan_en low.
+high, so the shift writes nothing. In the first three clk edges after test
+mode, before the reset reaches the SRAM wrappers, a macro can take writes of
+scan data, so the contents are not kept across a scan test. Functional
+operation needs test_mode and scan_en low.

@@ -17,9 +17,10 @@ reference model, the testbench and the RTL from it. What is seen at the ports,
 including every case where requests meet, is in the interface description
 (doc/interface.rst).
 
-The reduce and expand filters use the polyphase form described in "Low
-Computational Complexity Hardware Implementation of Laplacian Pyramid"
-(section Proposed Method).
+The reduce filters and the horizontal pass of the expand use the polyphase
+form described in "Low Computational Complexity Hardware Implementation of
+Laplacian Pyramid" (section Proposed Method). The vertical pass of the expand
+is the two-tap interpolation given under Expand (section Pyramids).
 
 Function
 --------
@@ -267,9 +268,10 @@ without a packet gives a gain of exactly zero.
 Packet format
 ~~~~~~~~~~~~~
 
-A configuration packet is a run of input beats with s_axis_tuser[1] set,
-ending with s_axis_tlast. Beat 0 states the packet's length in beats. The
-packet length is 18 + K.
+A configuration packet is a sequence of input beats with s_axis_tuser[1]
+set, ending with s_axis_tlast. Image beats may come between the beats of a
+packet. They are handled as usual and do not end it. Beat 0 states the
+packet's length in beats. The packet length is 18 + K.
 
 .. list-table::
    :header-rows: 1
@@ -304,9 +306,10 @@ A packet that fails any of these leaves the shadow set incomplete, and its
 remaining beats up to s_axis_tlast are accepted and ignored. A complete shadow
 set is copied into the active set at the next frame start, and its complete
 flag is then cleared, so a later frame without a packet keeps the active set.
-Packet beats may arrive at any time, also between the beats of a line, and do
-not disturb the line; the swap waits for a frame start, after the previous
-frame has drained.
+Packet beats may arrive at any time, also between the beats of a line or
+in the discard after a late s_axis_tlast (see Irregular input), and do not
+disturb the line. The swap waits for a frame start, after the previous frame
+has drained.
 
 Stream operation
 ----------------
@@ -341,33 +344,36 @@ Irregular input
 The line length comes from W, and s_axis_tlast is checked against it.
 
 - Early s_axis_tlast (on a beat before beat W/2 - 1): the line ends there. The
-  block fills the rest of the line with zero samples, with s_axis_tready low.
+  block fills the rest of the line with zero samples, with s_axis_tready low
+  once four beats wait in the input buffer.
 - Late s_axis_tlast (beat W/2 - 1 arrives without it): the line ends on that
-  beat anyway, and the beats that follow are accepted and discarded up to and
-  including the next beat with s_axis_tlast or a frame start, whichever comes
-  first. A frame start ends the discard and is handled as below.
+  beat anyway. The image beats that follow are accepted and discarded up to
+  and including the next image beat with s_axis_tlast or a frame start,
+  whichever comes first, and packet beats among them go to the decoder. A
+  frame start ends the discard and is handled as below.
 - Frame start in mid-frame (s_axis_tuser[0] on a beat while a frame is in
-  progress): the block holds that beat with s_axis_tready low. If a line is
-  partly received, it is completed with zero samples. If that completes the
-  frame's last line, the frame ends normally. Otherwise the frame is cut
-  after its R complete lines: output lines 0 to R-4 are delivered (none if
-  R < 4), the rest of the frame is dropped, the pipeline drains, and the held
-  beat starts the new frame. A beat with both bits of s_axis_tuser set is a
-  packet beat.
+  progress): the block takes that beat, keeps it, and holds s_axis_tready low
+  until the drain is over, so the source waits with beat 1 of the new frame.
+  If a line is partly received, it is completed with zero samples. If that
+  completes the frame's last line, the frame ends normally. Otherwise the
+  frame is cut after its R complete lines: output lines 0 to R-4 are
+  delivered (none if R < 4), the rest of the frame is dropped, the pipeline
+  drains, and the kept beat starts the new frame. A beat with both bits of
+  s_axis_tuser set is a packet beat.
 
 Reset
 ~~~~~
 
-rst_n is synchronous and active low, and a reset of a single cycle is
-enough. It is registered at the west edge and fanned out through replicated
-registers, so the units see it two edges after the port. While it is
-asserted, and for
-RESET_SETTLE cycles (4) after it is released, s_axis_tready and m_axis_tvalid
-are low. A reset drops every frame and packet in progress, and returns both
-register sets to their reset values with the complete flag clear. The SRAM
-contents are not cleared: the block never reads a word that the current frame
-has not written, and a lagged coarse row that the frame has not produced is
-taken as zero.
+rst_n is synchronous and active low, and a reset of a single cycle is enough.
+It is registered at the west edge and fanned out through replicated registers,
+so the units see it two edges after the port. s_axis_tready and m_axis_tvalid
+are low while it is asserted and at the first RESET_SETTLE (4) rising edges of
+clk at which it is high, so the first beat can be taken at the fifth ("Tone
+mapper interface", section Reset). A reset drops every frame and packet in
+progress, and returns both register sets to their reset values with the
+complete flag clear. The SRAM contents are not cleared: the block never reads
+a word that the current frame has not written, and a lagged coarse row that
+the frame has not produced is taken as zero.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -378,7 +384,8 @@ accepts one image beat per cycle with no gap between lines, a 512-pixel line
 takes 256 cycles and the line period in the sustained workload is 256 cycles.
 For other widths a line takes L' cycles for its W/2 beats, and s_axis_tready is
 low for the extra cycles of each line once the input buffer is full. Packet
-beats, input bubbles and output backpressure stall the whole pipeline.
+beats and input bubbles stall the pipeline once the input buffer is empty,
+and output backpressure once the output buffer is full.
 Throughput does not depend on K. Output beat 0 of line 0 leaves 3 L' + 24 + K
 cycles after input beat 0 of line 0 is accepted (see Latency).
 
@@ -610,8 +617,11 @@ goes to the hold register, and it moves to the head when the head word is
 taken. At most two words are ever waiting. A write lands in the macro at the
 end of slot s + 1, so a word that is read in the same or a later slot sees
 it. In test mode every wrapper holds ce_in low, also while the scan chains
-shift through the register that drives it, so a scan test leaves the
-memories' contents as they were.
+shift through the register that drives it, so the shift writes nothing. In
+the first three clk edges after test mode, before the reset reaches the
+wrappers, a macro can take writes of scan data from the wrapper's write
+flag, address and data registers, so the contents are not kept across a scan
+test. No output depends on them (see Reset).
 
 The reset is registered at the west edge and copied into one register for
 each unit. The two handshake registers at the ports, s_axis_tready and
@@ -623,12 +633,12 @@ Slots and tags
 
 The reference slot of a beat is the slot in which u_input holds it in its
 sample register. A frame runs through lines 0 to H-1, the flush lines H to
-H+2, and a drain of 32 + K slots that ends when the last output beat has
-left. Every line has exactly L' = 16 ceil(W/32) slots: the first W/2 take the
-beats of the line (the input fills and cuts irregular lines), and the rest,
-present only when W is not a multiple of 32, carry no data. The sequencer
-keeps the tag (m, c), frame line and column, of the reference slot, and
-delayed copies of it:
+H+2, and a drain of 32 + K slots, after which up to three beats of the frame
+can still wait for m_axis_tready. Every line has exactly L' = 16 ceil(W/32)
+slots: the first W/2 take the beats of the line (the input fills and cuts
+irregular lines), and the rest, present only when W is not a multiple of 32,
+carry no data. The sequencer keeps the tag (m, c), frame line and column, of
+the reference slot, and delayed copies of it:
 
 .. list-table::
    :header-rows: 1
@@ -970,9 +980,16 @@ beat 0 of line 0 is accepted, when the stream has no bubbles and no
 backpressure, with L' = 16 ceil(W/32) the slots of a line. When W is a
 multiple of 32 this is 3 W/2 + 24 + K. For other widths it is longer, because
 the three lines of look-ahead include their padding slots (at K = 6 and
-W = 72, 174 cycles against 3 W/2 + 24 + K = 138). In a sustained stream the
-input buffer adds up to three cycles. The last beat of a frame leaves within
-the drain, 32 + K slots after the last flush slot.
+W = 72, 174 cycles against 3 W/2 + 24 + K = 138). For a frame whose start
+beat was kept through a cut, count from the cycle before s_axis_tready rises
+again.
+
+The input buffer holds four beats, and the output buffer eight beats behind
+the port register. The input buffer can take beats ahead of their slots, for
+example in the padding slots of a line or at the start of a zero fill, which
+changes no output time. The drain takes 32 + K slots after the last flush
+slot, after which up to three beats of the frame can still wait for
+m_axis_tready.
 
 The testbench times every frame of its runs without bubbles and backpressure
 and fails on any difference from 3 L' + 24 + K. At K = 6 the runs
