@@ -2,12 +2,17 @@
 # Four-state simulation with Poppy
 set -u
 
-usage="usage: tools/sim4.sh [--gates] FILE_LIST TOP SEED [+PLUSARG ...]"
+usage="usage: tools/sim4.sh [--gates] [--define NAME] [--param NAME=VALUE] FILE_LIST TOP SEED [+PLUSARG ...]"
 gates=0
-if [ "${1:-}" = --gates ]; then
-  gates=1
-  shift
-fi
+defines=()
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --gates) gates=1; shift ;;
+    --define) defines+=("+define+${2:?$usage}"); shift 2 ;;
+    --param) defines+=(-G "${2:?$usage}"); shift 2 ;;
+    *) break ;;
+  esac
+done
 if [ $# -lt 3 ]; then
   echo "$usage"
   exit 2
@@ -25,4 +30,4 @@ if [ "$gates" -eq 1 ]; then
   options+=(-nospecify)
 fi
 
-exec poppy sim "${options[@]}" -f "$list" --top "$top" --seed "$seed" "$@"
+exec poppy sim "${options[@]}" "${defines[@]}" -f "$list" --top "$top" --seed "$seed" "$@"
