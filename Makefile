@@ -369,7 +369,8 @@ scan-shift: $(SCAN_NETLIST)
 	tb/scan/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAIN_REPORT) $(SCAN_NETLIST:.v=)
 
 xprop: $(XPROP_NETLIST)
-	tb/xprop/reset_xprop.sh --rtl $(RTL_LIST) --gates $(XPROP_NETLIST) --work build/xprop
+	python3 tb/xprop/reset_xprop_bad.py --rtl $(RTL_LIST) --gates $(XPROP_NETLIST) --levels $(REMAP_LEVELS) --work build/xprop/bad
+	tb/xprop/reset_xprop.sh --levels $(REMAP_LEVELS) --rtl $(RTL_LIST) --gates $(XPROP_NETLIST) --work build/xprop
 
 # Cases at REMAP_LEVELS = 10 in tests/cases/k10: the width changes take seconds, the workload about four minutes
 K10_WIDTH_CASES = switch64to128 switch72to128 switch128to64 switch128to72

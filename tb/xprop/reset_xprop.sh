@@ -3,15 +3,21 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-usage="usage: tb/xprop/reset_xprop.sh [--rtl RTL_LIST] [--gates NETLIST] [--work DIR] [--seed N]"
+usage="usage: tb/xprop/reset_xprop.sh --levels K [--rtl RTL_LIST] [--gates NETLIST] [--work DIR] [--seed N] [--packet-levels N] [--hold-output-from N]"
 rtl_list=
 netlist=
+levels=
+packet_levels=
+hold_output_from=
 work=build/xprop
 seed=1
 while [ $# -gt 0 ]; do
   case "$1" in
     --rtl) rtl_list=${2:-}; shift 2 ;;
     --gates) netlist=${2:-}; shift 2 ;;
+    --levels) levels=${2:-}; shift 2 ;;
+    --packet-levels) packet_levels=${2:-}; shift 2 ;;
+    --hold-output-from) hold_output_from=${2:-}; shift 2 ;;
     --work) work=${2:-}; shift 2 ;;
     --seed) seed=${2:-}; shift 2 ;;
     *) echo "$usage"; exit 2 ;;
@@ -20,6 +26,19 @@ done
 if [ -z "$rtl_list" ] && [ -z "$netlist" ]; then
   echo "$usage"
   exit 2
+fi
+if ! [[ "$levels" =~ ^[0-9]+$ ]] || [ "$levels" -lt 2 ]; then
+  echo "missing: --levels, the K that builds the design (REMAP_LEVELS)"
+  echo "XPROP FAIL"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+plusargs=()
+if [ -n "$packet_levels" ]; then
+  plusargs+=("+packet_levels=$packet_levels")
+fi
+if [ -n "$hold_output_from" ]; then
+  plusargs+=("+hold_output_from=$hold_output_from")
 fi
 
 passed=0
@@ -39,9 +58,9 @@ run() {
   echo "running $name in the four-state simulator, seed $seed"
   start=$(date +%s%N)
   # shellcheck disable=SC2086
-  timeout 1800 $SIM4_RUN "$@" "$list" reset_xprop_tb "$seed" > "$log" 2>&1
+  timeout 1800 $SIM4_RUN "$@" "$list" reset_xprop_tb "$seed" "${plusargs[@]}" > "$log" 2>&1
   status=$?
-  grep -E '^(cycle|rst_n|note|XPROP|[0-9]+ clock edges)' "$log" | sed 's/^/  /'
+  grep -E '^(K =|cycle|rst_n|note|XPROP|[0-9]+ clock edges)' "$log" | sed 's/^/  /'
   last=$(grep -v '^[[:space:]]*$' "$log" | grep -v '^- ' | tail -n 1)
   if [ "$status" -eq 0 ] && [ "$last" = "XPROP PASS" ] && ! grep -q 'XPROP FAIL' "$log"; then
     passed=$((passed + 1))
@@ -100,17 +119,23 @@ if [ -n "$rtl_list" ]; then
   echo tb/xprop/reset_xprop_tb.sv >> "$list"
   ls "$work"/cells/*.v | sed 's/^/-v /' >> "$list"
   if [ "$missing" -eq 0 ]; then
-    run rtl "$list"
+    run rtl "$list" --param "LEVELS=$levels"
   else
     failed=$((failed + 1))
   fi
 fi
 
-# synthesized netlist on the kit's cell models
+# netlist on the kit's cell models, with K counted from its remap slices
 if [ -n "$netlist" ]; then
-  list="$work/gates.f"
-  { ls "$work"/cells/*.v; ls tb/models/fakeram_*.v; echo "$netlist"; echo tb/xprop/reset_xprop_tb.sv; } > "$list"
-  run gates "$list" --gates
+  slices=$(grep -oE 'g_slice\[[0-9]+\]' "$netlist" | sort -u | wc -l)
+  if [ "$slices" -ne "$levels" ]; then
+    echo "FAIL  gates  the netlist has $slices remap slices (g_slice), but K = $levels was given"
+    failed=$((failed + 1))
+  else
+    list="$work/gates.f"
+    { ls "$work"/cells/*.v; ls tb/models/fakeram_*.v; echo "$netlist"; echo tb/xprop/reset_xprop_tb.sv; } > "$list"
+    run gates "$list" --gates --define XPROP_GATES --param "LEVELS=$slices"
+  fi
 fi
 
 if [ "$failed" -eq 0 ]; then

@@ -1,9 +1,11 @@
 // Reset X check testbench
 `timescale 1ns/1ps
 
-module reset_xprop_tb;
+module reset_xprop_tb #(
+  // K that builds the RTL, or the number of remap slices in the netlist
+  parameter int LEVELS = 0
+);
 
-  localparam int K = 8;
   localparam int RESET_CYCLES = 8;
   localparam int RESET_SETTLE = 4;
   localparam int IDLE_CYCLES = 32;
@@ -35,7 +37,11 @@ module reset_xprop_tb;
   logic [7:0] scan_in = '0;
   wire [7:0] scan_out;
 
+`ifdef XPROP_GATES
   ltm dut (
+`else
+  ltm #(.REMAP_LEVELS(LEVELS)) dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .s_axis_tdata(s_axis_tdata),
@@ -113,17 +119,33 @@ module reset_xprop_tb;
     end
   end
 
-  // output counts
+  // output counts, with m_axis_tlast expected on the last beat of each line and m_axis_tuser on beat 0 alone
   longint output_beats = 0;
   longint output_lines = 0;
   longint output_frames = 0;
+  longint misplaced_lasts = 0;
+  longint misplaced_starts = 0;
   longint quiet_cycles = 0;
+
+  longint hold_output_from = -1;
+
+  always @(negedge clk) begin
+    if (hold_output_from >= 0 && output_beats >= hold_output_from) begin
+      m_axis_tready = 1'b0;
+    end
+  end
 
   always @(posedge clk) begin
     if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
       output_beats <= output_beats + 1;
       output_lines <= output_lines + (m_axis_tlast === 1'b1);
       output_frames <= output_frames + (m_axis_tuser === 1'b1);
+      if ((m_axis_tlast === 1'b1) != (output_beats % BEATS_PER_LINE == BEATS_PER_LINE - 1)) begin
+        misplaced_lasts <= misplaced_lasts + 1;
+      end
+      if ((m_axis_tuser === 1'b1) != (output_beats == 0)) begin
+        misplaced_starts <= misplaced_starts + 1;
+      end
       quiet_cycles <= 0;
     end else begin
       quiet_cycles <= quiet_cycles + 1;
@@ -161,9 +183,10 @@ module reset_xprop_tb;
   endtask
 
   // identity curve at the frame size, as a configuration packet
-  task automatic send_packet();
-    int gamma [K];
+  task automatic send_packet(int K);
+    int gamma [];
     int inverse;
+    gamma = new[K];
     send(32'(18 + K), 1'b0, 2'b10, "packet beat 0");
     send({1'b0, 15'(FRAME_HEIGHT), 6'd0, 10'(FRAME_WIDTH)}, 1'b0, 2'b10, "packet beat 1");
     for (int segment = 0; segment < 16; segment++) begin
@@ -180,8 +203,39 @@ module reset_xprop_tb;
     end
   endtask
 
+  // frame check
+  task automatic fail(string message);
+    $display("cycle %0d: %s", cycle, message);
+    $display("XPROP FAIL");
+    $fatal(1, "%s", message);
+  endtask
+
   initial begin
     int frame_start_cycle;
+    int levels;
+    int packet_levels;
+    int misses;
+
+    // K of the design under test
+    if (LEVELS <= 0) begin
+      fail("LEVELS is not given");
+    end
+`ifdef XPROP_GATES
+    levels = LEVELS;
+    $display("K = %0d, the netlist's remap slices", levels);
+`else
+    levels = dut.REMAP_LEVELS;
+    $display("K = %0d, the RTL parameter REMAP_LEVELS", levels);
+`endif
+
+    // a packet for another K, or m_axis_tready held low, which only bad-input runs ask for
+    packet_levels = levels;
+    if ($value$plusargs("packet_levels=%d", packet_levels)) begin
+      $display("note: packet built for K = %0d", packet_levels);
+    end
+    if ($value$plusargs("hold_output_from=%d", hold_output_from)) begin
+      $display("note: m_axis_tready held low from output beat %0d", hold_output_from);
+    end
 
     // reset
     $display("rst_n low for %0d cycles, clk at %0.1f ns, scan_clk at %0.1f ns",
@@ -196,7 +250,7 @@ module reset_xprop_tb;
     $display("cycle %0d: %0d idle cycles done", cycle, IDLE_CYCLES);
 
     // one short frame
-    send_packet();
+    send_packet(packet_levels);
     stop_sending();
     $display("cycle %0d: packet for a %0d x %0d identity frame taken", cycle, FRAME_WIDTH, FRAME_HEIGHT);
     frame_start_cycle = cycle;
@@ -219,10 +273,31 @@ module reset_xprop_tb;
     end
     $display("cycle %0d: %0d output beats in %0d lines, %0d frame starts (the frame has %0d beats in %0d lines)",
              cycle, output_beats, output_lines, output_frames, FRAME_HEIGHT * BEATS_PER_LINE, FRAME_HEIGHT);
-    if (quiet_cycles < QUIET_CYCLES) begin
-      $display("note: the output was still active when the run ended");
-    end
+    $display("cycle %0d: s_axis_tready %b, m_axis_tvalid %b, %0d misplaced m_axis_tlast, %0d misplaced m_axis_tuser",
+             cycle, s_axis_tready, m_axis_tvalid, misplaced_lasts, misplaced_starts);
     $display("%0d clock edges checked", checked_edges);
+
+    // the whole frame out, then the block idle
+    misses = 0;
+    if (quiet_cycles < QUIET_CYCLES) begin
+      $display("cycle %0d: the output was still active when the run ended", cycle);
+      misses++;
+    end
+    if (output_beats != FRAME_HEIGHT * BEATS_PER_LINE || output_lines != FRAME_HEIGHT || output_frames != 1) begin
+      $display("cycle %0d: the frame did not come out whole", cycle);
+      misses++;
+    end
+    if (misplaced_lasts != 0 || misplaced_starts != 0) begin
+      $display("cycle %0d: m_axis_tlast or m_axis_tuser on the wrong beat", cycle);
+      misses++;
+    end
+    if (s_axis_tready !== 1'b1 || m_axis_tvalid !== 1'b0) begin
+      $display("cycle %0d: the block is not idle after the frame", cycle);
+      misses++;
+    end
+    if (misses != 0) begin
+      fail($sformatf("%0d frame checks failed", misses));
+    end
     $display("XPROP PASS");
     $finish;
   end
